@@ -1,0 +1,475 @@
+// Loss and ack ports, the ordered decision stage, kill broadcast and staged walk lists.
+module rfr_events
+  import rfr_pkg::*;
+#(
+  parameter int JOB_SLOTS   = 8,
+  parameter int STAGE_DEPTH = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        init_done,
+
+  // LOSS AND ACK PORTS
+  input  logic                        loss_valid,
+  output logic                        loss_ready,
+  /* verilator lint_off UNUSEDSIGNAL */ // reserved event bits
+  input  event_t                      loss_data,
+  input  logic                        ack_valid,
+  output logic                        ack_ready,
+  input  event_t                      ack_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output kill_t                       kill,
+
+  // DISPATCH
+  output logic                        disp_valid,
+  output walk_list_t                  disp_list,
+  input  logic                        disp_ready,
+  output logic [STAGE_DEPTH-1:0]      staged_valid,
+  output logic [STAGE_DEPTH-1:0][9:0] staged_slot,
+
+  // RELEASE
+  input  logic                        rel_valid,
+  input  release_t                    rel,
+  output logic                        rel_ready,
+
+  // RECORD AND PENDING PACKETS
+  input  logic                        rec_valid,
+  input  logic [9:0]                  rec_slot,
+  input  pmap_entry_t                 rec_entry,
+  output logic                        rec_ready,
+  output logic                        rec_done,
+  input  logic                        memo_head_ack,
+  input  logic                        memo_head_loss,
+  output logic                        memo_valid,
+  output logic                        memo_ack,
+  output logic [9:0]                  memo_slot,
+  output logic [3:0]                  memo_gen,
+  input  logic                        memo_hit,
+
+  // RETIRE AND RECLAIM JOBS
+  input  logic                        ret_valid,
+  input  logic [9:0]                  ret_slot,
+  output logic                        ret_ready,
+  output logic                        job_valid,
+  output logic                        job_ack,
+  output logic [9:0]                  job_slot,
+  output pmap_entry_t                 job_entry,
+
+  // PACKET MAP
+  output logic                        acc_valid,
+  output logic                        acc_write,
+  output logic [9:0]                  acc_slot,
+  output pmap_entry_t                 acc_wdata,
+  input  pmap_entry_t                 rd_entry,
+  output logic [9:0]                  look_slot,
+  input  slot_state_t                 look_state,
+  output logic [9:0]                  st_slot,
+  output logic                        st_we,
+  output slot_state_t                 st_wstate,
+
+  // STATISTICS
+  output logic                        stat_loss,
+  output logic                        stat_ack,
+  output logic                        stat_stale,
+  output logic                        stat_recorded
+);
+
+  typedef enum logic [2:0] {
+    EV_LOSS    = 3'd0,
+    EV_ACK     = 3'd1,
+    EV_RECORD  = 3'd2,
+    EV_RELEASE = 3'd3,
+    EV_RETIRE  = 3'd4
+  } event_kind_t;
+
+  typedef struct packed {
+    logic        valid;
+    event_kind_t kind;
+    logic [9:0]  slot;
+    logic [3:0]  gen;
+    logic        killed;
+    pmap_entry_t entry;
+  } stage_t;
+
+  localparam int STAGE_BITS = $clog2(STAGE_DEPTH);
+  localparam int JOB_BITS   = $clog2(JOB_SLOTS + 1);
+
+  // ACK REGISTER AND KILL
+  // The ack register always wins the next selection, so kill.valid is high for exactly one cycle.
+  logic       ack_accept;
+  logic       ack_held;
+  logic [9:0] ack_slot;
+  logic [3:0] ack_gen;
+
+  assign ack_accept = ack_valid & ack_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_held <= 1'b0;
+      ack_slot <= 10'd0;
+      ack_gen  <= 4'd0;
+    end else begin
+      ack_held <= ack_accept;
+      if (ack_accept) begin
+        ack_slot <= ack_data.slot;
+        ack_gen  <= ack_data.gen;
+      end
+    end
+  end
+
+  assign kill.valid = ack_held;
+  assign kill.slot  = ack_slot;
+  assign kill.gen   = ack_gen;
+
+  // LOSS QUEUE
+  logic       loss_push;
+  logic       loss_pop;
+  logic       loss_wptr;
+  logic       loss_rptr;
+  logic [1:0] loss_count;
+  logic [1:0] loss_count_next;
+  logic [9:0] loss_slot [2];
+  logic [3:0] loss_gen  [2];
+
+  assign loss_push       = loss_valid & loss_ready;
+  assign loss_count_next = loss_count + {1'b0, loss_push} - {1'b0, loss_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loss_wptr  <= 1'b0;
+      loss_rptr  <= 1'b0;
+      loss_count <= 2'd0;
+      loss_ready <= 1'b0;
+      loss_slot  <= '{default: '0};
+      loss_gen   <= '{default: '0};
+    end else begin
+      if (loss_push) begin
+        loss_slot[loss_wptr] <= loss_data.slot;
+        loss_gen[loss_wptr]  <= loss_data.gen;
+        loss_wptr            <= ~loss_wptr;
+      end
+      if (loss_pop) begin
+        loss_rptr <= ~loss_rptr;
+      end
+      loss_count <= loss_count_next;
+      loss_ready <= init_done & (loss_count_next < 2'd2);
+    end
+  end
+
+  // RELEASE QUEUE
+  logic       rel_push;
+  logic       rel_pop;
+  logic       rel_wptr;
+  logic       rel_rptr;
+  logic [1:0] rel_count;
+  logic [1:0] rel_count_next;
+  release_t   rel_entry [2];
+
+  assign rel_push       = rel_valid & rel_ready;
+  assign rel_count_next = rel_count + {1'b0, rel_push} - {1'b0, rel_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_wptr  <= 1'b0;
+      rel_rptr  <= 1'b0;
+      rel_count <= 2'd0;
+      rel_ready <= 1'b0;
+      rel_entry <= '{default: '0};
+    end else begin
+      if (rel_push) begin
+        rel_entry[rel_wptr] <= rel;
+        rel_wptr            <= ~rel_wptr;
+      end
+      if (rel_pop) begin
+        rel_rptr <= ~rel_rptr;
+      end
+      rel_count <= rel_count_next;
+      rel_ready <= init_done & (rel_count_next < 2'd2);
+    end
+  end
+
+  // CREDITS
+  // Jobs and staged lists are claimed when an event enters the pipeline, so the decision never stalls.
+  stage_t               p1;
+  stage_t               p2;
+  logic [JOB_BITS-1:0]  jobs_used;
+  logic [STAGE_BITS:0]  stage_count;
+  logic [JOB_BITS:0]    job_claims;
+  logic [STAGE_BITS+1:0] stage_claims;
+  logic                 job_room;
+  logic                 stage_room;
+
+  function automatic logic needs_job(logic valid, event_kind_t kind);
+    return valid & (kind == EV_ACK || kind == EV_RELEASE || kind == EV_RECORD);
+  endfunction
+
+  function automatic logic needs_stage(logic valid, event_kind_t kind);
+    return valid & (kind == EV_LOSS || kind == EV_RECORD);
+  endfunction
+
+  assign job_claims   = {1'b0, jobs_used} + {{JOB_BITS{1'b0}}, needs_job(p1.valid, p1.kind)} + {{JOB_BITS{1'b0}}, needs_job(p2.valid, p2.kind)};
+  assign stage_claims = {1'b0, stage_count} + {{(STAGE_BITS+1){1'b0}}, needs_stage(p1.valid, p1.kind)}
+                      + {{(STAGE_BITS+1){1'b0}}, needs_stage(p2.valid, p2.kind)};
+  assign job_room     = (job_claims + {{JOB_BITS{1'b0}}, ack_ready}) < (JOB_BITS+1)'(JOB_SLOTS);
+  assign stage_room   = stage_claims < (STAGE_BITS+2)'(STAGE_DEPTH);
+
+  // EVENT SELECTION
+  logic   sel_ack;
+  logic   sel_ret;
+  logic   sel_rel;
+  logic   sel_rec;
+  logic   sel_loss;
+  stage_t p0;
+
+  assign sel_ack  = ack_held;
+  assign sel_ret  = ~ack_held & ret_valid;
+  assign sel_rel  = ~ack_held & ~ret_valid & (rel_count != 2'd0) & job_room;
+  assign sel_rec  = ~ack_held & ~ret_valid & ~sel_rel & rec_valid & job_room & stage_room;
+  assign sel_loss = ~ack_held & ~ret_valid & ~sel_rel & ~sel_rec & (loss_count != 2'd0) & stage_room;
+
+  assign ret_ready = sel_ret;
+  assign rec_ready = sel_rec;
+  assign rel_pop   = sel_rel;
+  assign loss_pop  = sel_loss;
+
+  always_comb begin
+    p0        = '0;
+    p0.valid  = sel_ack | sel_ret | sel_rel | sel_rec | sel_loss;
+    p0.entry  = rec_entry;
+    if (sel_ack) begin
+      p0.kind = EV_ACK;
+      p0.slot = ack_slot;
+      p0.gen  = ack_gen;
+    end else if (sel_ret) begin
+      p0.kind = EV_RETIRE;
+      p0.slot = ret_slot;
+    end else if (sel_rel) begin
+      p0.kind = EV_RELEASE;
+      p0.slot = rel_entry[rel_rptr].slot;
+      p0.gen  = rel_entry[rel_rptr].gen;
+    end else if (sel_rec) begin
+      p0.kind = EV_RECORD;
+      p0.slot = rec_slot;
+      p0.gen  = rec_entry.gen;
+    end else begin
+      p0.kind = EV_LOSS;
+      p0.slot = loss_slot[loss_rptr];
+      p0.gen  = loss_gen[loss_rptr];
+    end
+  end
+
+  // PACKET MAP ACCESS
+  assign acc_valid = p0.valid & ~sel_ret;
+  assign acc_write = sel_rec;
+  assign acc_slot  = p0.slot;
+  assign acc_wdata = rec_entry;
+
+  // LOOKUP STAGES
+  // The slot state is read one stage early. When the decision writes the same slot in that
+  // cycle, its new state is taken instead, so every event still sees the state left by the one before.
+  logic        p1_hit;
+  slot_state_t st_state;
+
+  assign p1_hit    = kill.valid & (kill.slot == p1.slot) & (kill.gen == p1.gen);
+  assign look_slot = p1.slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1       <= '0;
+      p2       <= '0;
+      st_state <= SLOT_FREE;
+    end else begin
+      p1        <= p0;
+      p2        <= p1;
+      p2.killed <= p1.killed | p1_hit;
+      if (p1.kind != EV_RECORD) begin
+        p2.entry <= rd_entry;
+      end
+      if (st_we & (st_slot == p1.slot)) begin
+        st_state <= st_wstate;
+      end else begin
+        st_state <= look_state;
+      end
+    end
+  end
+
+  // DECISION
+  logic p2_hit;
+  logic killed;
+  logic gen_match;
+  logic current;
+  logic stage_push;
+  logic stale;
+  logic retired;
+
+  assign p2_hit    = kill.valid & (kill.slot == p2.slot) & (kill.gen == p2.gen);
+  assign killed    = p2.killed | p2_hit;
+  assign gen_match = p2.entry.gen == p2.gen;
+  assign current   = (st_state != SLOT_FREE) & gen_match;
+  assign st_slot   = p2.slot;
+  assign memo_slot = p2.slot;
+  assign memo_gen  = p2.gen;
+  assign memo_ack  = p2.kind == EV_ACK;
+  assign job_slot  = p2.slot;
+  assign job_entry = p2.entry;
+
+  always_comb begin
+    st_we      = 1'b0;
+    st_wstate  = st_state;
+    stage_push = 1'b0;
+    job_valid  = 1'b0;
+    job_ack    = 1'b0;
+    memo_valid = 1'b0;
+    rec_done   = 1'b0;
+    stale      = 1'b0;
+    retired    = 1'b0;
+    if (p2.valid) begin
+      case (p2.kind)
+        EV_LOSS: begin
+          if (~killed & (st_state == SLOT_LIVE) & gen_match) begin
+            st_we      = 1'b1;
+            st_wstate  = SLOT_WALK;
+            stage_push = 1'b1;
+          end else if (~killed & ~current) begin
+            memo_valid = 1'b1;
+            stale      = ~memo_hit;
+          end else begin
+            stale = 1'b1;
+          end
+        end
+        EV_ACK: begin
+          if (((st_state == SLOT_LIVE) | (st_state == SLOT_WALK)) & gen_match) begin
+            st_we     = 1'b1;
+            st_wstate = SLOT_RECLAIM;
+            job_valid = 1'b1;
+            job_ack   = 1'b1;
+          end else if (~current) begin
+            memo_valid = 1'b1;
+            stale      = ~memo_hit;
+          end else begin
+            stale = 1'b1;
+          end
+        end
+        EV_RELEASE: begin
+          if ((st_state == SLOT_WALK) & gen_match) begin
+            st_we     = 1'b1;
+            st_wstate = SLOT_RECLAIM;
+            job_valid = 1'b1;
+          end else if (~((st_state == SLOT_RECLAIM) & gen_match)) begin
+            stale = 1'b1;
+          end
+        end
+        EV_RECORD: begin
+          rec_done = 1'b1;
+          st_we    = 1'b1;
+          if (memo_head_ack) begin
+            st_wstate = SLOT_RECLAIM;
+            job_valid = 1'b1;
+            job_ack   = 1'b1;
+          end else if (memo_head_loss & ~killed) begin
+            st_wstate  = SLOT_WALK;
+            stage_push = 1'b1;
+          end else begin
+            st_wstate = SLOT_LIVE;
+          end
+        end
+        default: begin
+          st_we     = 1'b1;
+          st_wstate = SLOT_FREE;
+          retired   = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      jobs_used <= '0;
+    end else begin
+      jobs_used <= jobs_used + JOB_BITS'(job_valid) - JOB_BITS'(retired);
+    end
+  end
+
+  // STAGED LISTS
+  // A staged list that the kill hits is dropped in place and never offered, not even on the kill cycle.
+  walk_list_t              stage_list [STAGE_DEPTH];
+  logic [STAGE_DEPTH-1:0]  stage_live;
+  logic [STAGE_BITS-1:0]   stage_wptr;
+  logic [STAGE_BITS-1:0]   stage_rptr;
+  logic                    stage_pop;
+  logic                    head_hit;
+  walk_list_t              stage_new;
+
+  assign disp_list  = stage_list[stage_rptr];
+  assign head_hit   = kill.valid & (kill.slot == disp_list.slot) & (kill.gen == disp_list.gen);
+  assign disp_valid = stage_live[stage_rptr] & ~head_hit;
+  assign stage_pop  = ((stage_count != '0) & ~stage_live[stage_rptr]) | (disp_valid & disp_ready);
+
+  assign stage_new.slot  = p2.slot;
+  assign stage_new.gen   = p2.gen;
+  assign stage_new.head  = p2.entry.head;
+  assign stage_new.tail  = p2.entry.tail;
+  assign stage_new.count = p2.entry.count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_list  <= '{default: '0};
+      stage_live  <= '0;
+      stage_wptr  <= '0;
+      stage_rptr  <= '0;
+      stage_count <= '0;
+    end else begin
+      for (int i = 0; i < STAGE_DEPTH; i++) begin
+        if (kill.valid & (kill.slot == stage_list[i].slot) & (kill.gen == stage_list[i].gen)) begin
+          stage_live[i] <= 1'b0;
+        end
+      end
+      if (stage_pop) begin
+        stage_live[stage_rptr] <= 1'b0;
+        stage_rptr             <= stage_rptr + 1'b1;
+      end
+      if (stage_push) begin
+        stage_list[stage_wptr] <= stage_new;
+        stage_live[stage_wptr] <= 1'b1;
+        stage_wptr             <= stage_wptr + 1'b1;
+      end
+      stage_count <= stage_count + (STAGE_BITS+1)'(stage_push) - (STAGE_BITS+1)'(stage_pop);
+    end
+  end
+
+  for (genvar i = 0; i < STAGE_DEPTH; i++) begin : g_staged
+    assign staged_valid[i] = stage_live[i];
+    assign staged_slot[i]  = stage_list[i].slot;
+  end
+
+  // ACK READY
+  // An accepted ack enters the pipeline without a credit check, so ready is only granted while a
+  // reclaim job stays free for it, and other events leave one job free while ready is high.
+  logic [JOB_BITS:0] ack_claims;
+
+  assign ack_claims = job_claims + {{JOB_BITS{1'b0}}, needs_job(p0.valid, p0.kind)} + {{JOB_BITS{1'b0}}, ack_accept};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_ready <= 1'b0;
+    end else begin
+      ack_ready <= init_done & (ack_claims < (JOB_BITS+1)'(JOB_SLOTS));
+    end
+  end
+
+  // STATISTICS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_loss     <= 1'b0;
+      stat_ack      <= 1'b0;
+      stat_stale    <= 1'b0;
+      stat_recorded <= 1'b0;
+    end else begin
+      stat_loss     <= loss_push;
+      stat_ack      <= ack_accept;
+      stat_stale    <= stale;
+      stat_recorded <= rec_done;
+    end
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// Stream table macro wrapper, 256 words of 128 bits.
+module rfr_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Macro enables are held low during scan shift to keep the array out of the scan path.
+  logic ce_in;
+
+  assign ce_in = ce & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
+
+endmodule

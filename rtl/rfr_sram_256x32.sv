@@ -1,0 +1,22 @@
+// Packet map memory of 256 words of 32 bits.
+module rfr_sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  // Enable is held low during scan shift so that shifting never disturbs the contents.
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
