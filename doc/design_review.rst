@@ -1,0 +1,140 @@
+Violane-RFR design review
+=========================
+
+The plan was reviewed twice against the requirements. The first review (R1 to R11) worked cases through
+the plan of record before any design work. The second (C1 to C6) worked cases through the protocol of
+the descriptor lifecycle and the stream table. Every fault below was shown with a failing case, and the
+plan now carries the fix. Bench runs are named by their ``+test=`` argument, and the two protocol models
+are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A lost packet is walked and never acknowledged. Only an ack freed a list, so the slot and its
+       descriptors were held for good and the pool drained in about 2,000 cycles of walking.
+     - serious
+     - Every walk ends with a release that splices the list and retires the slot, with no list read and
+       no offset advance. A later ack is stale.
+     - ``loss_no_ack`` (more than 2,048 descriptors lost, no acks, free counts checked at the end)
+   * - R2
+     - Loss (37,5) is staged while all walkers are busy, then ack (37,5) is accepted. The kill missed the
+       staged list, reclaim freed the list, the index was reused, and a walker later read it and requeued
+       frames tagged (37,5).
+     - serious
+     - One decision stage for every event, slot states in flops, kill to every place a frame or a list
+       can be, splice only when no walker, staged list or read holds the list.
+     - ``ack_race`` (ack on every cycle from the loss to the last requeue), bench assertions on killed
+       frames and reads after reuse, ``model/lifecycle.m``
+   * - R3
+     - Losses of consecutive slots all fell in packet map macro 0, so one-frame bursts walked at 500 per
+       kcycle.
+     - serious
+     - Macro = slot[1:0], row = slot[9:2], one macro read per event.
+     - ``one_frame_loss`` (walk rate reported)
+   * - R4
+     - At one LOOKUP a cycle, ACK_ADVANCE and FC_RECORD found no free cycle, and a concurrent ack stream
+       cut the walk to 833 per kcycle.
+     - serious
+     - LOOKUP has priority, the other operations queue for free cycles and the other macro and hold off
+       the ack and send ports when full.
+     - ``workload`` (walks_per_kcycle, longest ack delay), ``ack_load`` (acks at the loss rate, no
+       deadlock)
+   * - R5
+     - Reclaim walked one acknowledged list at a time, so descriptors came back at 167 per kcycle.
+     - serious
+     - Reclaim keeps at least six lists in flight.
+     - ``reclaim_rate``
+   * - R6
+     - A 32-frame packet needs a pop read and a write per beat on one bank, so the send port carried 0.53
+       beats a cycle.
+     - moderate
+     - Prefetch queue of at least eight free indices per bank. Rates for longer packets are stated.
+     - ``send_rate`` (8 and 32-frame packets)
+   * - R7
+     - Stream 9 loses [0,1000), then [1000,3000) is acknowledged first. The offset stopped at 1000 for
+       good and dedup stopped trimming that stream.
+     - serious
+     - Side table of eight acknowledged ranges above a row's offset, folded in when the offset reaches
+       them.
+     - ``out_of_order_ack``, ``side_table_full``
+   * - R8
+     - A lost STREAM frame with FIN at offset 0 and length 0 ended at the offset and was dropped, so the
+       stream's end was never resent.
+     - serious
+     - A FIN frame is never dropped, only clipped, and keeps FIN at length 0.
+     - ``fin_dedup``
+   * - R9
+     - An APB write during init was later cleared, a short core reset could pass unseen by pclk, and the
+       walker mask changed with an APB reset alone.
+     - serious
+     - core_ready flag synchronized to pclk, pslverr while it is low, core registers in the core domain,
+       minimum reset lengths in the interface.
+     - ``resets`` (each reset alone and both, at minimum length, in mid-traffic, on every cycle of an APB
+       transfer, first-cycle access)
+   * - R10
+     - A core reset held ``dma_s_valid`` low and dropped DMA beats, which have no ready.
+     - moderate
+     - The through-bus stations take no reset.
+     - ``thru_reset``
+   * - R11
+     - Eight walkers to approach 50,000 cells read as logic added to reach a size.
+     - minor
+     - None. The walker count is set by trial synthesis within five to eight, and an eighth walker adds
+       walk capacity.
+     - trial synthesis record in runs/
+   * - C1
+     - An ack lands while a walk's release is being spliced. The release had not passed the decision
+       stage, so the ack started a second reclaim job and the list was freed twice.
+     - serious
+     - The release passes the decision stage (WALK to RECLAIM) before any splice, so a later ack finds
+       RECLAIM and starts no job.
+     - ``release_ack``, ``model/lifecycle.m``
+   * - C2
+     - A stream handle is reused and the new stream inherits the old acknowledged offset, so its first
+       frames are dropped.
+     - serious
+     - OPEN clears the row, its side table ranges and its waiting advances. Software opens a handle
+       after the old stream's packets are retired.
+     - ``handle_reuse``
+   * - C3
+     - An ack for a packet still in the send skid buffer was stale and discarded, the packet was then
+       recorded as LIVE, and the slot was never freed, so the send port hung at its reuse.
+     - serious
+     - A loss or ack matching an accepted, unrecorded packet is kept and applied at record.
+     - ``ack_in_skid``, ``model/lifecycle.m``
+   * - C4
+     - A STREAM frame sent at offset 0 (OFF = 0) was clipped to start above 0 and kept OFF = 0, so the
+       receiver read the data at offset 0 and corrupted the stream.
+     - serious
+     - Dedup sets OFF whenever it moves the start.
+     - ``clip_off_bit``
+   * - C5
+     - The walk's release retired the slot while its last frames were still queued, and an ack that
+       killed those frames found the slot retired, so the offsets were never advanced.
+     - moderate
+     - The release is raised only when the last frame leaves the requeue port, or its drop reaches the
+       queue head in list order.
+     - ``kill_after_release``, ``model/lifecycle.m``
+   * - C6
+     - A range that found the side table full was forgotten, so the offset stopped below the gap and
+       dedup stopped trimming that stream for good.
+     - moderate
+     - Partly fixed. A range that finds the table full waits in a retry buffer of two. A range that finds
+       both full is still forgotten and counted, because holding off the advance channel instead can
+       deadlock (see below). Open until a larger table is costed.
+     - ``side_table_full``, ``model/stab_pipe.m``
+
+The C6 fix as first written let a full retry buffer hold ``adv_ready`` low. The stream table model found
+that this deadlocks: the advance that would fold a range and free an entry sits behind the held channel,
+and no entry ever frees. Forgetting the range at that point keeps acks moving and costs only trimming.
+
+The decision stage takes one event a cycle, and a lost packet costs three events (loss, release and
+retire). Packets of one frame therefore walk at about 333 per kcycle, and ``one_frame_loss`` reports that
+figure rather than 1000. The workload's mix of one to eight frames averages about 0.85 events a cycle.

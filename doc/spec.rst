@@ -1,0 +1,424 @@
+Violane-RFR specification
+=========================
+
+Violane-RFR regenerates QUIC frames for retransmission in one transport slice. The packet builder
+records every sent packet as a linked list of 128-bit frame descriptors. On a loss, a walker reads the
+list through a crossbar, dedup trims each frame against the acknowledged state of its stream, and the
+survivors go to the transmit scheduler. On an ack, reclaim advances the acknowledged offsets and returns
+the descriptors to the free lists. The block is one flat level, ``violane_rfr``, on ASAP7 at 900 MHz
+(1111 ps), with about 50,000 cells and 22 SRAM macros. The behaviour at the ports and registers is in
+the Violane-RFR interface note, and the requirements are in "Violane-RFR requirements".
+
+Figures marked (est.) rest on the macros' typical-only timing view or on the cell area before trial
+synthesis, and are replaced by measured figures as the flow produces them.
+
+Block diagram
+-------------
+
+Data moves west to east:
+
+* Loss and ack events enter at the west edge into ``rfr_events``. One decision stage reads the packet map
+  (``rfr_pmap``, four 256x32 macros and 2,048 slot-state flops) and changes the slot state.
+* A loss stages the packet's list for an idle walker. The walker (``rfr_walker``, seven of them) follows
+  the list through ``rfr_xbar`` to the eight banks (``rfr_bank``, each a pair of 256x64 macros).
+* Each walker fills its own output queue. ``rfr_merge`` takes one frame a cycle from those queues,
+  ``rfr_dedup`` looks it up in the stream table (``rfr_stab``, two 256x128 macros), and
+  ``rfr_requeue`` offers the result on the requeue port at the east edge.
+* The send port enters at the east edge into ``rfr_send``, which pops free descriptors from a bank,
+  writes the list and the packet map entry, and raises RECORD.
+* An ack starts a reclaim job (``rfr_reclaim``). The job reads the list for ACK_ADVANCE, splices it
+  onto its bank's free list and retires the slot.
+* ``rfr_csr`` sits on ``pclk`` at the west edge. ``rfr_init`` builds the free lists and clears the packet
+  map and stream table after a core reset.
+* The through bus (``rfr_thru``) crosses north to south in two stations and touches nothing else.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Count
+     - Content
+   * - ``rfr_events``
+     - 1
+     - event pipeline, decision stage, kill register, staged lists, events kept with unrecorded packets
+   * - ``rfr_pmap``
+     - 1
+     - four packet map macros (macro = slot[1:0], row = slot[9:2]) and the slot-state flops
+   * - ``rfr_send``
+     - 1
+     - two-beat skid buffer, bank choice, descriptor writes, packet map record, FC_RECORD
+   * - ``rfr_reclaim``
+     - 1
+     - at least six jobs, list reads, ACK_ADVANCE, splice, retire
+   * - ``rfr_init``
+     - 1
+     - 256-cycle sweep of every macro after reset
+   * - ``rfr_bank``
+     - 8
+     - macro pair, address and data registers, arbiter, free list with eight-entry prefetch queue
+   * - ``rfr_xbar``
+     - 1
+     - request and return stations between the walkers and the banks, maintenance return
+   * - ``rfr_walker``
+     - 7
+     - one list at a time, request register, output queue of at least two entries
+   * - ``rfr_merge``
+     - 1
+     - round-robin over the walker queues
+   * - ``rfr_dedup``
+     - 1
+     - clip, drop or pass, kill filter
+   * - ``rfr_stab``
+     - 1
+     - operation pipeline, forwarding, write buffer, side table of eight ranges, retry buffer of two
+   * - ``rfr_requeue``
+     - 1
+     - credit-based output queue, drop markers, release channel, port register with the kill copy
+   * - ``rfr_csr``
+     - 1
+     - APB slave, counters, stream table commands, handshake to the core registers
+   * - ``rfr_thru``
+     - 1
+     - two through-bus stations, no reset
+
+The list hop
+------------
+
+A hop costs exactly six edges when nothing contends, for every walker and every bank. The next address
+is the link of the last read, so a seventh station would only cost throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Edge
+     - Register
+     - Segment that ends there
+   * - 0
+     - walker request register
+     - walker logic, next index from the returned link
+   * - 1
+     - crossbar request station at the centre
+     - per-bank grant over eight walkers and maintenance, round-robin
+   * - 2
+     - bank address register beside the macro pins
+     - flight from the centre to the bank channel
+   * - 3
+     - macro read
+     - address setup to the macro
+   * - 4
+     - bank data register beside the macro pins
+     - macro clock to output
+   * - 5
+     - crossbar return station at the centre
+     - flight back and an 8:1 select per walker
+   * - 6
+     - walker descriptor register and request register
+     - short wire from the centre to the walker
+
+The segment budgets follow from the period less 30 ps of setup uncertainty, with a 5% derate on cell and
+wire delay: (1111 - 30) / 1.05 = 1030 ps. The macros have a typical view only (218 ps clock to output,
+50 ps setup), so they carry a 10% derate, which gives 240 ps and 55 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 34
+
+   * - Segment
+     - Content
+     - Estimate against 1030 ps
+   * - 0 to 1
+     - request mux and grant for up to nine requesters
+     - about 300 ps (est.)
+   * - 1 to 2
+     - about 135 um of buffered wire to the farthest bank
+     - about 250 ps (est.)
+   * - 2 to 3
+     - register to macro pins, 55 ps setup
+     - about 150 ps (est.)
+   * - 3 to 4
+     - 240 ps clock to output, short wire to the data register
+     - about 300 ps (est.)
+   * - 4 to 5
+     - about 135 um back and a 128-bit 8:1 select
+     - about 650 ps (est.)
+   * - 5 to 6
+     - walker select and link extraction
+     - about 300 ps (est.)
+
+Segment 4 to 5 is the tightest. We keep the return station at the geometric centre of the eight bank
+channels, so no bank is farther than about 135 um.
+
+Rates
+-----
+
+* Seven walkers offer 7/6 hops a cycle. The merge caps the walk at one descriptor a cycle, and the
+  surplus covers bank conflicts and the gap between lists.
+* The decision stage takes one event a cycle of any kind. A lost packet costs three (loss, release,
+  retire), an acked one two (ack, retire), and every packet one record. In the workload (packets of 1 to
+  8 frames, 4.5 on average, walked at one descriptor a cycle, acks at 1/16 and sends at 1/4 of a beat a
+  cycle) that is 0.22 x 3 + 0.06 x 2 + 0.06 = 0.85 events a cycle. One-frame packets lost back to back
+  are limited to about 333 walked per 1000 cycles by this stage.
+* Each bank takes, per descriptor, a write and a free-list pop when sent, a read per walk and a read
+  when acked, and one splice write per packet.
+* The stream table takes at most one LOOKUP a cycle. ACK_ADVANCE arrives at about 0.28 a cycle in the
+  workload (4.5 frames per ack) and FC_RECORD at far less. Two operations can issue in one cycle in
+  different macros.
+* The send port records packets of up to eight frames at one beat a cycle, which the eight-entry
+  prefetch queue covers. Longer packets drop to about one beat every two cycles past the eighth, because
+  each further beat needs a pop read and a write on the same single-port bank.
+
+Hazards and their rules
+-----------------------
+
+Slot states and the decision stage:
+
+* Every change of a slot state happens at the decision stage, one event a cycle, in order. An event
+  sees the state that the event before it left.
+* A release passes the decision stage (WALK to RECLAIM) before its splice is queued. An ack decided
+  later finds RECLAIM and starts no second job, so the list is freed once.
+* A loss or ack for a packet that is accepted but not recorded is kept with it and applied at record.
+* The release of a walked list is raised only when its last frame leaves the requeue port, or when the
+  drop marker of a dropped last frame reaches the queue head. Frames of one list stay in list order from
+  walker to port.
+* A reclaim job of kind ACK waits until no walker and no staged list holds the list and no read of it is
+  outstanding, so no freed descriptor is read after reuse.
+
+Kill:
+
+* The ack register raises kill = {valid, slot, gen} for exactly the cycle after an acceptance.
+* It reaches the event pipeline (losses in flight, losses kept with unrecorded packets and undecided
+  releases), the staged lists, the walker on that list, every walker queue entry, the merge, dedup, the
+  stream table lookups, the requeue queue (frames and markers) and the port register.
+* ``rfr_frame`` keeps its own copy of the ack register beside the port register. ``rq_valid`` is the port
+  register's valid with the copy's match removed, which keeps the path to the pin short.
+
+Stream table:
+
+* The pipeline has four stages per macro: issue, read, compute and write. LOOKUP issues first and never
+  waits. A retried ACK_ADVANCE, the head of the ACK_ADVANCE queue and the head of the FC_RECORD queue
+  issue in that order in the cycles that LOOKUP leaves free, and at most one ACK_ADVANCE issues a cycle
+  because the side table takes one update a cycle.
+* Compute takes the row from the write stage if it holds the same row, else from the write buffer, else
+  from the macro. The write buffer keeps one entry per row and drains into a macro in a cycle with no
+  read of that macro.
+* A read-modify-write issues only while the operations in flight and in the write buffer are fewer than
+  the buffer's entries, so the buffer never overflows.
+* The side table keeps ranges of one handle merged, so one fold pass reaches every range at or below a
+  new offset.
+* A range that finds the side table full waits in the retry buffer. One that finds both full is
+  forgotten. ``adv_ready`` never waits on the side table, because holding it can deadlock (see Models).
+
+Clocks and resets
+-----------------
+
+``clk`` (1111 ps) has its root at the west edge and reaches about 17,000 flops and all 22 macros.
+``pclk`` (10 ns) clocks a few hundred flops of ``rfr_csr`` at the west edge. The two are asynchronous,
+and every crossing goes through ``rfr_sync`` in a request and acknowledge handshake with held data.
+Clock gates are ``rfr_clock_gate`` cells with ``scan_en`` on their test pin.
+
+Each reset is synchronized in its own domain by two flops and a distribution register (four copies in
+the core, one on APB), and the logic resets synchronously. Assertion and release each take three edges
+to reach the logic.
+
+* ``rst_n`` must stay low for at least 8 clk cycles. The three edges of the synchronizer need the input
+  held across them, the asynchronous input can miss one edge, and the rest is margin. Init then stretches
+  core_ready low for about 260 cycles, which is about 29 pclk cycles, so the APB side always sees a core
+  reset even when ``rst_n`` is short.
+* ``presetn`` must stay low for at least 8 pclk cycles. Three edges reach the APB logic, and the
+  handshake needs the core-side acknowledge to return to idle (two clk edges and two pclk edges back)
+  before the APB side leaves reset.
+* The through-bus stations take no reset.
+
+Test and scan
+-------------
+
+The design uses full scan with 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, so no chain
+mixes clocks. About 17,000 core flops give chains of about 1,130, or about 11.3 us a load at the 100 MHz
+shift clock. Flops are swapped to scan flops after the floorplan and stitched by location after a first
+placement. In test mode the reset synchronizers are bypassed, and while ``scan_en`` is high the macro
+enables are held low and the clock gates are open.
+
+Floorplan
+---------
+
+We size the core from about 8,000 um2 of cells (est., to be replaced by the trial netlist's figure) and
+15,449 um2 of macros at 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Descriptor banks
+     - 11,236 um2
+     - 16 x 16.72 x 42.0
+   * - Packet map
+     - 1,404 um2
+     - 4 x 8.36 x 42.0
+   * - Stream table
+     - 2,809 um2
+     - 2 x 16.72 x 84.0
+   * - Core area
+     - 45,095 um2
+     - (8,000 + 15,449) / 0.52
+   * - Core outline
+     - 242.1 x 186.2 um
+     - 1.3:1, width to height
+
+Placement:
+
+* Four bank pairs run along the north edge and four along the south. In each pair the left macro is
+  mirrored, so both pin edges face a channel of 10 um that holds the bank's registers, arbiter and hold
+  buffers. A pair is 2 x 16.72 + 10 = 43.4 um wide. Four pairs with 2 um between them take 179.8 um, which
+  leaves a column of about 31 um on the west and on the east.
+* A strip of about 4 um inside the north and the south edge holds the through-bus stations. The central
+  band between the bank rows is then 186.2 - 2 x 42 - 2 x 4 - 2 x 2 = 90 um tall.
+* The crossbar stations and the walkers sit at the middle of the central band. The farthest bank channel
+  is about 65 um across and 68 um up from there, about 135 um Manhattan.
+* The packet map (2 x 2 macros, 84 um tall) and ``rfr_events`` sit at the west end of the band, near the
+  loss and ack pins. The stream table (two 84 um macros side by side), dedup, merge and the requeue queue
+  sit at the east end, near the requeue pins.
+* Send and requeue port registers sit in the east column and the APB and event port registers in the west
+  column, under the through-bus corridors, which use only M5 and M7 there.
+
+Pins are spread along each edge with 2.5 um kept clear at each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Edge
+     - Pins
+     - Content
+     - Pitch
+   * - West
+     - 187
+     - clocks and resets 4, loss 34, ack 34, APB 81, test 34
+     - (186.2 - 5) / 187 = 0.97 um
+   * - East
+     - 276
+     - send 146, requeue 130
+     - (186.2 - 5) / 276 = 0.66 um
+   * - North
+     - 577
+     - ``dma_n_valid``, ``dma_n_be``, ``dma_n_data``
+     - (242.1 - 5) / 577 = 0.41 um
+   * - South
+     - 577
+     - ``dma_s_valid``, ``dma_s_be``, ``dma_s_data``
+     - 0.41 um
+
+The through bus keeps one pin order on both edges, each byte of data beside its enable, so every bit
+leaves the south edge at the x where it entered the north edge. From the north station the bits of the
+west half turn to the west corridor and those of the east half to the east corridor, run south on M5 and
+M7, and turn back to their own x at the south station. This keeps the 577 wires out of the centre, where
+1,024 bank read wires converge. The longest station-to-station wire is about 105 + 178 + 105 = 390 um
+(est.), inside one 1030 ps segment with repeaters.
+
+Port budgets
+------------
+
+An interface's budget covers both of its directions, counts from the mean clock arrival at the port
+registers, and leaves (1111 - 30 - budget) / 1.05 of underated delay inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 20 30
+
+   * - Interface
+     - Budget
+     - Inside the block
+     - Register
+   * - loss, ack
+     - 450 ps
+     - 601 ps
+     - port registers in the west column
+   * - send, requeue
+     - 600 ps
+     - 458 ps
+     - skid buffer and port register in the east column
+   * - through bus
+     - 500 ps
+     - 553 ps
+     - stations in the north and south strips
+   * - APB
+     - 4 ns of 10 ns
+     - about 5.7 ns
+     - APB registers in the west column
+   * - test, functional mode
+     - 600 ps
+     - 458 ps
+     - 
+   * - every port, shift mode
+     - 4 ns of 10 ns
+     - about 5.7 ns
+     - 
+
+The tightest output is ``rq_valid``: the kill copy's compare of slot and gen against the port register
+and one AND must fit in 458 ps, which is why the copy sits beside the port register.
+
+Power grid
+----------
+
+* M1 rails follow the cell rows.
+* Straps run on M5, M6 and M7. M5 crosses the macros' M4 supply pins, because the macros block M1 to M4.
+* M8 and M9 form a mesh with a pitch of 25 um, so every second M9 strap crosses a feed point.
+* The slice is fed on M9 at points on a 50 um grid for each rail, where the DPU's grid lands. That gives
+  5 x 4 = 20 points a rail over 242 x 186 um. IR drop is judged from those points.
+
+The limit is 2% a rail, 12.6 mV at the 0.63 V slow corner. It is the slice's share, measured from its own
+feed points, because the DPU grid's drop adds to it. The macros draw 4 x 1.0 + 16 x 1.5 + 2 x 2.5 =
+33 mW, about 52 mA at 0.63 V, or 2.6 mA a feed point. The cell power comes from the workload's activity
+and is added when the first routed database exists.
+
+Signal routing uses M1 to M7. M8 and M9 carry only power.
+
+Models
+------
+
+The descriptor lifecycle and the stream table pipeline are model-checked with rumur (``make model``, run
+outside CI). They take about 65 s and 25 s on four threads.
+
+``model/lifecycle.m`` exchanges messages between the sender, the decision stage, two walkers, their queues,
+a two-entry requeue queue, the release channel and reclaim jobs, over two slots, two generations and one
+bank of three descriptors. An event that a state does not expect (a release that finds no walk, a retire
+that finds no reclaim) is an error. It checks that no frame leaves after its ack, that frames of a list
+leave in order, that no descriptor is read or freed outside its list, that one list has at most one
+reclaim job, that an ack which killed frames always advances the offsets, and that every run drains.
+
+``model/stab_pipe.m`` steps the stream table one clock at a time over three rows (two in one macro),
+offsets 0 to 3, a side table of one range, a retry buffer of one and a write buffer of two. It checks
+that every operation computes on the newest row, that the offset never passes an unacknowledged gap,
+that the table is written back and complete when quiet, and that the queues drain.
+
+What the models found:
+
+* A loss kept with an unrecorded packet, then an ack of that packet accepted before the record, let the
+  record stage a walk after the kill had passed, and a frame left after its ack. The kill now drops a kept
+  loss.
+* Holding ``adv_ready`` low while the retry buffer is full deadlocks. A range waits in the retry buffer
+  for an entry, the side table is full of ranges above their offsets, and the advance that would fold one
+  of them cannot enter. We forget the range instead.
+
+What their writer decided:
+
+* The kill is applied at the ack's acceptance. It also drops an undecided release of the same slot and
+  gen, so the ack finds WALK and advances the offsets, and a late release can never meet a reused slot.
+* Stalls are in the guards, so a blocked event waits at the head of its queue and counts as a deadlock if
+  it never moves.
+* At most one ACK_ADVANCE issues a cycle, and forwarding prefers the write stage to the write buffer.
+
+What they leave out: bank arbitration and hop timing, a third walker, dedup arithmetic (a frame passes or drops at will), the contents of ACK_ADVANCE, the
+stream table commands and init, gen wrap (a slot is reused only when no event of it is queued), and more
+than four sends a run. Bench runs cover these.
+
+Each model was run once on a bad variant in a scratch copy. Without the C1 rule the lifecycle model
+found a retire arriving while the slot was still in WALK, so a later ack would start a second job on the
+freed list. Without forwarding from the write stage the pipeline model found a stale row.
