@@ -36,11 +36,23 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "violane_rfr_tb",
-    "files": ["tb/violane_rfr_tb.sv"],
+    "files": ["tb/rfr_model.sv", "tb/violane_rfr_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=pool +seed=2",
+      "+test=ackrace +seed=3",
+      "+test=rates +seed=4",
+      "+test=acks +seed=5",
+      "+test=dedup +seed=6",
+      "+test=slots +seed=7",
+      "+test=regs +seed=8",
+      "+test=resets +seed=9",
+      "+test=random +seed=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rfr_model.sv",

@@ -1,0 +1,1697 @@
+`timescale 1ns/1ps
+
+module violane_rfr_tb;
+  import rfr_pkg::*;
+  import rfr_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID              = 12'h000;
+  localparam logic [11:0] REG_STATUS          = 12'h004;
+  localparam logic [11:0] REG_WALKER_ENABLE   = 12'h008;
+  localparam logic [11:0] REG_NUM_WALKERS     = 12'h00C;
+  localparam logic [11:0] REG_LOSS_ACCEPTED   = 12'h010;
+  localparam logic [11:0] REG_ACK_ACCEPTED    = 12'h014;
+  localparam logic [11:0] REG_EVENT_STALE     = 12'h018;
+  localparam logic [11:0] REG_PACKET_RECORDED = 12'h01C;
+  localparam logic [11:0] REG_LIST_RECLAIMED  = 12'h020;
+  localparam logic [11:0] REG_WALK_STARTED    = 12'h024;
+  localparam logic [11:0] REG_TAIL_MISMATCH   = 12'h028;
+  localparam logic [11:0] REG_FRAME_REQUEUED  = 12'h02C;
+  localparam logic [11:0] REG_FRAME_DROPPED   = 12'h030;
+  localparam logic [11:0] REG_FRAME_CLIPPED   = 12'h034;
+  localparam logic [11:0] REG_FRAME_KILLED    = 12'h038;
+  localparam logic [11:0] REG_SIDE_TABLE_FULL = 12'h03C;
+  localparam logic [11:0] REG_STAB_CMD        = 12'h040;
+  localparam logic [11:0] REG_STAB_DATA0      = 12'h044;
+
+  localparam logic [31:0] ID_VALUE        = 32'h52465231;
+  localparam int          WALKERS         = 7;
+  localparam logic [31:0] MASK_RESET      = (32'd1 << WALKERS) - 1;
+  localparam int          CORE_RESET_MIN  = 8;   // clk cycles
+  localparam int          APB_RESET_MIN   = 8;   // pclk cycles
+  localparam int          READY_LATE      = 300; // init done after rst_n rises
+  localparam int          APB_LIMIT       = 200; // pclk cycles for one access
+  localparam int          WATCHDOG_CYCLES = 150000;
+
+  // CLOCKS AND RESETS
+  real         clk_period  = 1.111;
+  real         pclk_period = 10.0;
+  real         pclk_phase  = 0.0;
+  logic        clk         = 1'b0;
+  logic        pclk        = 1'b0;
+  logic        rst_n       = 1'b0;
+  logic        presetn     = 1'b0;
+
+  // DUT INPUTS
+  logic          loss_valid  = 1'b0;
+  logic [31:0]   loss_data   = '0;
+  logic          ack_valid   = 1'b0;
+  logic [31:0]   ack_data    = '0;
+  logic          apb_psel    = 1'b0;
+  logic          apb_penable = 1'b0;
+  logic          apb_pwrite  = 1'b0;
+  logic [11:0]   apb_paddr   = '0;
+  logic [31:0]   apb_pwdata  = '0;
+  logic          test_mode   = 1'b0;
+  logic          scan_en     = 1'b0;
+  logic [15:0]   scan_in     = '0;
+  logic          snd_valid   = 1'b0;
+  logic [143:0]  snd_data    = '0;
+  logic          rq_ready    = 1'b0;
+  logic          dma_n_valid = 1'b0;
+  logic [63:0]   dma_n_be    = '0;
+  logic [511:0]  dma_n_data  = '0;
+
+  // DUT OUTPUTS
+  logic          loss_ready;
+  logic          ack_ready;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic [15:0]   scan_out;
+  logic          snd_ready;
+  logic          rq_valid;
+  logic [127:0]  rq_data;
+  logic          dma_s_valid;
+  logic [63:0]   dma_s_be;
+  logic [511:0]  dma_s_data;
+
+  violane_rfr dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .loss_valid  (loss_valid),
+    .loss_ready  (loss_ready),
+    .loss_data   (loss_data),
+    .ack_valid   (ack_valid),
+    .ack_ready   (ack_ready),
+    .ack_data    (ack_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .snd_valid   (snd_valid),
+    .snd_ready   (snd_ready),
+    .snd_data    (snd_data),
+    .rq_valid    (rq_valid),
+    .rq_ready    (rq_ready),
+    .rq_data     (rq_data),
+    .dma_n_valid (dma_n_valid),
+    .dma_n_be    (dma_n_be),
+    .dma_n_data  (dma_n_data),
+    .dma_s_valid (dma_s_valid),
+    .dma_s_be    (dma_s_be),
+    .dma_s_data  (dma_s_data)
+  );
+
+  // RANDOM NUMBERS
+  // Own generators keep a seed's run the same in every simulator.
+  longint unsigned rng_state = 64'h9E3779B97F4A7C15;
+  longint unsigned dma_state = 64'hD1B54A32D192ED03;
+
+  function automatic longint unsigned step(inout longint unsigned x);
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    return x;
+  endfunction
+
+  function automatic int unsigned random32();
+    return int'(step(rng_state) >> 16);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // RUN STATE
+  string   test_name   = "workload";
+  int      seed        = 1;
+  longint  cycle       = 0;
+  int      errors      = 0;
+  bit      core_live   = 1'b0;  // reset has acted, outputs are judged
+  bit      thru_known  = 1'b0;
+  bit      core_hold   = 1'b0;  // drivers keep every valid low
+  longint  reset_fall  = -1;
+  longint  reset_rise  = -1;
+  rfr_model model;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors >= 40) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  // SLOTS AND PACKETS
+  bit       slot_busy [NUM_SLOTS];
+  bit       slot_kept [NUM_SLOTS];  // held for a probe packet
+  bit [3:0] next_gen  [NUM_SLOTS];
+  int       slot_cursor = 0;
+  int       sent_action [NUM_SLOTS];  // 1 lose, 2 ack once the last beat is accepted
+  int       sent_delay  [NUM_SLOTS];
+  longint   loss_edge   [NUM_SLOTS];
+  longint   ack_edge    [NUM_SLOTS];
+
+  localparam int ACT_NONE = 0;
+  localparam int ACT_LOSE = 1;
+  localparam int ACT_ACK  = 2;
+
+  initial begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_busy[s]   = 0;
+      slot_kept[s]   = 0;
+      next_gen[s]    = 4'(s);
+      sent_action[s] = ACT_NONE;
+      sent_delay[s]  = 0;
+      loss_edge[s]   = -1;
+      ack_edge[s]    = -1;
+    end
+  end
+
+  function automatic int take_slot();
+    for (int n = 0; n < NUM_SLOTS; n++) begin
+      int s;
+      s = (slot_cursor + n) % NUM_SLOTS;
+      if (!slot_busy[s] && !slot_kept[s]) begin
+        slot_cursor = (s + 1) % NUM_SLOTS;
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  // FRAME STYLES
+  localparam int STYLE_LOST  = 0;  // rows 256 to 511, acknowledged only by acks that land on walks
+  localparam int STYLE_ACKED = 1;  // rows 1 to 127
+  localparam int STYLE_PLAIN = 2;  // types that dedup never touches
+
+  function automatic desc_t make_frame(int style);
+    desc_t d;
+    int    kind;
+    d.reserved = 22'(random32());
+    d.link     = 11'(random32());
+    d.length   = 16'(pick(1, 3000));
+    d.handle   = 9'(style == STYLE_ACKED ? pick(1, 127) : pick(256, 511));
+    d.value    = 62'(random32()) << pick(0, 20);
+    kind       = (style == STYLE_PLAIN) ? 9 : pick(0, 9);
+    if (kind < 5) begin
+      // Stream data from offset 0 moves a row's offset on every ack and never leaves a side table range.
+      d.ftype = TYPE_STREAM | 8'(pick(0, 7));
+      d.value = '0;
+    end else if (kind < 7) begin
+      // One value per row keeps a flow-control frame from being dropped.
+      d.ftype = (kind == 5) ? TYPE_MAX_DATA : TYPE_MAX_STREAM_DATA;
+      d.value = 62'(d.handle) * 62'd1000 + 62'd17;
+    end else begin
+      case (pick(0, 5))
+        0: d.ftype = 8'h04;
+        1: d.ftype = 8'h06;
+        2: d.ftype = 8'h07;
+        3: d.ftype = 8'h12;
+        4: d.ftype = 8'h18;
+        default: d.ftype = 8'h1E;
+      endcase
+    end
+    return d;
+  endfunction
+
+  function automatic rfr_packet make_packet(int slot, int count, int style);
+    rfr_packet p;
+    p = new();
+    p.slot = 10'(slot);
+    p.gen  = next_gen[slot];
+    next_gen[slot] = next_gen[slot] + 4'd1;
+    for (int i = 0; i < count; i++) begin
+      p.frames.push_back(make_frame(style));
+    end
+    return p;
+  endfunction
+
+  // SEND DRIVER
+  send_beat_t snd_beats[$];
+  rfr_packet  snd_packets[$];
+  int         snd_gap     = 1;
+  longint     snd_next    = 0;
+  longint     snd_beats_done = 0;
+  longint     snd_first_edge = -1;
+  longint     snd_last_edge  = -1;
+  longint     snd_stall   = 0;
+  longint     snd_stall_max = 0;
+
+  task automatic queue_packet(rfr_packet p, int action, int delay);
+    send_beat_t b;
+    slot_busy[p.slot]   = 1;
+    sent_action[p.slot] = action;
+    sent_delay[p.slot]  = delay;
+    foreach (p.frames[i]) begin
+      b.desc  = p.frames[i];
+      b.slot  = p.slot;
+      b.gen   = p.gen;
+      b.first = (i == 0);
+      b.last  = (i == p.frames.size() - 1);
+      snd_beats.push_back(b);
+    end
+    snd_packets.push_back(p);
+  endtask
+
+  // EVENT DRIVERS
+  typedef struct {
+    bit [9:0] slot;
+    bit [3:0] gen;
+    longint   due;
+  } port_event_t;
+
+  port_event_t loss_queue[$];
+  port_event_t ack_queue[$];
+  longint      ack_shown      = -1;
+  longint      ack_wait_max   = 0;
+
+  task automatic queue_loss(int slot, bit [3:0] gen, longint due);
+    port_event_t e;
+    e.slot = 10'(slot);
+    e.gen  = gen;
+    e.due  = due;
+    loss_queue.push_back(e);
+  endtask
+
+  task automatic queue_ack(int slot, bit [3:0] gen, longint due);
+    port_event_t e;
+    e.slot = 10'(slot);
+    e.gen  = gen;
+    e.due  = due;
+    ack_queue.push_back(e);
+  endtask
+
+  // REQUEUE READY
+  localparam int RQ_ALWAYS  = 0;
+  localparam int RQ_RANDOM  = 1;
+  localparam int RQ_PATTERN = 2;
+  localparam int RQ_NEVER   = 3;
+  int rq_mode    = RQ_ALWAYS;
+  int rq_percent = 50;
+
+  // THROUGH BUS
+  bit           dma_on = 1'b1;
+  logic         dma_valid_past [2];
+  logic [63:0]  dma_be_past    [2];
+  logic [511:0] dma_data_past  [2];
+  longint       dma_beats      = 0;
+
+  // INPUT DRIVERS
+  // The monitor marks a transfer, and the valid changes only on the falling edge after it.
+  bit snd_fired  = 1'b0;
+  bit loss_fired = 1'b0;
+  bit ack_fired  = 1'b0;
+
+  always @(negedge clk) begin
+    // send
+    if (snd_fired || snd_valid !== 1'b1) begin
+      snd_fired = 1'b0;
+      snd_valid = 1'b0;
+      if (!core_hold && snd_beats.size() > 0 && cycle + 1 >= snd_next) begin
+        snd_valid = 1'b1;
+        snd_data  = snd_beats[0];
+      end
+    end
+    if (core_hold) snd_valid = 1'b0;
+
+    // loss
+    if (loss_fired || loss_valid !== 1'b1) begin
+      loss_fired = 1'b0;
+      loss_valid = 1'b0;
+      if (!core_hold && loss_queue.size() > 0 && cycle + 1 >= loss_queue[0].due) begin
+        loss_valid = 1'b1;
+        loss_data  = {18'(random32()), loss_queue[0].gen, loss_queue[0].slot};
+      end
+    end
+    if (core_hold) loss_valid = 1'b0;
+
+    // ack
+    if (ack_fired || ack_valid !== 1'b1) begin
+      ack_fired = 1'b0;
+      ack_valid = 1'b0;
+      if (!core_hold && ack_queue.size() > 0 && cycle + 1 >= ack_queue[0].due) begin
+        ack_valid = 1'b1;
+        ack_data  = {18'(random32()), ack_queue[0].gen, ack_queue[0].slot};
+        ack_shown = cycle + 1;
+      end
+    end
+    if (core_hold) ack_valid = 1'b0;
+
+    // requeue ready
+    case (rq_mode)
+      RQ_ALWAYS:  rq_ready = 1'b1;
+      RQ_RANDOM:  rq_ready = pick(0, 99) < rq_percent;
+      RQ_PATTERN: rq_ready = ((cycle % 7) == 1) || ((cycle % 7) == 4) || ((cycle % 7) == 5);
+      default:    rq_ready = 1'b0;
+    endcase
+
+    // through bus
+    dma_n_valid = dma_on && (step(dma_state) % 4 != 0);
+    dma_n_be    = 64'(step(dma_state));
+    for (int i = 0; i < 8; i++) begin
+      dma_n_data[i*64 +: 64] = 64'(step(dma_state));
+    end
+  end
+
+  // PORT MONITOR
+  longint rq_count        = 0;
+  longint rq_window_start = -1;
+  longint rq_window_count = 0;     // over the 4000-cycle loss window
+  longint rq_early_count  = 0;     // over its first 1000 cycles
+  longint rq_last_edge    = -1;
+  bit [NUM_SLOTS-1:0] killed_slot = '0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (model != null) model.tick(cycle);
+
+    // through bus
+    if (thru_known) begin
+      if (dma_s_valid !== dma_valid_past[1]) begin
+        fail($sformatf("dma_s_valid %b, expected %b two cycles after dma_n_valid", dma_s_valid,
+                       dma_valid_past[1]));
+      end else if (dma_valid_past[1] === 1'b1 && (dma_s_be !== dma_be_past[1] || dma_s_data !== dma_data_past[1])) begin
+        fail($sformatf("dma_s beat differs, be %h expected %h", dma_s_be, dma_be_past[1]));
+      end else if (dma_valid_past[1] === 1'b1) begin
+        dma_beats++;
+      end
+    end
+    dma_valid_past[1] = dma_valid_past[0];
+    dma_be_past[1]    = dma_be_past[0];
+    dma_data_past[1]  = dma_data_past[0];
+    dma_valid_past[0] = dma_n_valid;
+    dma_be_past[0]    = dma_n_be;
+    dma_data_past[0]  = dma_n_data;
+
+    // core reset windows
+    if (rst_n === 1'b0 && reset_fall < 0) begin
+      reset_fall = cycle;
+      reset_rise = -1;
+      if (model != null) model.reset();
+      killed_slot = '0;
+    end
+    if (rst_n === 1'b1 && reset_fall >= 0 && reset_rise < 0) begin
+      reset_rise = cycle;
+    end
+    if (core_live && reset_fall >= 0 && cycle >= reset_fall + 3) begin
+      if (reset_rise < 0 || cycle < reset_rise + 250) begin
+        if (loss_ready !== 1'b0 || ack_ready !== 1'b0 || snd_ready !== 1'b0 || rq_valid !== 1'b0) begin
+          fail($sformatf("port ready or rq_valid %0d edges after rst_n fell, %0d after it rose (loss %b ack %b snd %b rq %b)",
+                         cycle - reset_fall + 1, reset_rise < 0 ? -1 : cycle - reset_rise + 1,
+                         loss_ready, ack_ready, snd_ready, rq_valid));
+        end
+      end
+    end
+
+    if (core_live && reset_fall < 0) begin
+      if ($isunknown({loss_ready, ack_ready, snd_ready, rq_valid})) begin
+        fail("control output unknown after reset");
+      end
+    end
+
+    // requeue
+    if (rq_valid === 1'b1 && rq_ready === 1'b1) begin
+      rq_count++;
+      rq_last_edge = cycle;
+      if (rq_window_start >= 0 && cycle >= rq_window_start && cycle < rq_window_start + 4000) rq_window_count++;
+      if (rq_window_start >= 0 && cycle >= rq_window_start && cycle < rq_window_start + 1000) rq_early_count++;
+      if (core_live && (reset_fall < 0 || cycle >= reset_fall + 3)) begin
+        string why;
+        why = model.requeue(desc_t'(rq_data));
+        if (why != "") begin
+          fail($sformatf("rq_data %h: %s", rq_data, why));
+        end
+      end
+    end
+
+    // send
+    if (snd_valid === 1'b1 && snd_ready === 1'b1) begin
+      send_beat_t b;
+      b = snd_beats.pop_front();
+      snd_fired = 1'b1;
+      snd_next = cycle + snd_gap;
+      snd_beats_done++;
+      if (snd_first_edge < 0) snd_first_edge = cycle;
+      snd_last_edge = cycle;
+      if (b.last) begin
+        rfr_packet p;
+        p = snd_packets.pop_front();
+        model.send(p);
+        if (sent_action[p.slot] == ACT_LOSE) queue_loss(p.slot, p.gen, cycle + 1 + sent_delay[p.slot]);
+        if (sent_action[p.slot] == ACT_ACK) queue_ack(p.slot, p.gen, cycle + 1 + sent_delay[p.slot]);
+      end
+    end
+    if (snd_valid === 1'b1 && snd_ready !== 1'b1) begin
+      snd_stall++;
+      if (snd_stall > snd_stall_max) snd_stall_max = snd_stall;
+    end else begin
+      snd_stall = 0;
+    end
+
+    // ack before loss, as the decision stage orders them
+    if (ack_valid === 1'b1 && ack_ready === 1'b1) begin
+      port_event_t e;
+      rfr_walk     w;
+      e = ack_queue.pop_front();
+      ack_fired = 1'b1;
+      if (cycle - ack_shown > ack_wait_max) ack_wait_max = cycle - ack_shown;
+      w = model.walk_of[e.slot];
+      // The assertion works on slots, so it holds only while no older walk of the slot has frames left.
+      if (w != null && w.packet.gen == e.gen && !w.killed && model.oldest(e.slot) == w) killed_slot[e.slot] = 1'b1;
+      model.ack(e.slot, e.gen);
+      ack_edge[e.slot] = cycle;
+      if (model.current[e.slot] != null && model.current[e.slot].gen == e.gen) slot_busy[e.slot] = 0;
+    end
+
+    if (loss_valid === 1'b1 && loss_ready === 1'b1) begin
+      port_event_t e;
+      e = loss_queue.pop_front();
+      loss_fired = 1'b1;
+      if (model.loss(e.slot, e.gen)) killed_slot[e.slot] = 1'b0;
+      loss_edge[e.slot] = cycle;
+      if (model.current[e.slot] != null && model.current[e.slot].gen == e.gen) slot_busy[e.slot] = 0;
+    end
+  end
+
+  // ASSERTIONS
+  property thru_two_cycles;
+    @(posedge clk) disable iff (!thru_known)
+      dma_s_valid == $past(dma_n_valid, 2);
+  endproperty
+
+  property thru_beat;
+    @(posedge clk) disable iff (!thru_known)
+      $past(dma_n_valid, 2) |-> (dma_s_be == $past(dma_n_be, 2) && dma_s_data == $past(dma_n_data, 2));
+  endproperty
+
+  property no_frame_after_kill;
+    @(posedge clk) disable iff (!core_live)
+      (rq_valid && rq_ready) |-> !killed_slot[rq_data[9:0]];
+  endproperty
+
+  a_thru_valid: assert property (thru_two_cycles);
+  a_thru_beat:  assert property (thru_beat);
+  a_kill:       assert property (no_frame_after_kill);
+
+  // APB MASTER
+  bit apb_abort     = 1'b0;
+  bit apb_immediate = 1'b0;  // start in the current pclk cycle
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits);
+    if (!apb_immediate) @(negedge pclk);
+    apb_immediate = 1'b0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    rdata = '0;
+    error = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_abort) break;
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > APB_LIMIT) begin
+        fail($sformatf("APB access to 0x%03h never completed", address));
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (!apb_abort && error === 1'b1 && !write && rdata !== '0) begin
+      fail($sformatf("APB read of 0x%03h ended in error with data %h", address, rdata));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, output bit error);
+    int waits;
+    apb_access(1'b0, address, '0, rdata, error, waits);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, output bit error);
+    logic [31:0] rdata;
+    int waits;
+    apb_access(1'b1, address, wdata, rdata, error, waits);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string name);
+    logic [31:0] rdata;
+    bit error;
+    apb_read(address, rdata, error);
+    if (error || rdata !== value) begin
+      fail($sformatf("%s reads %h (error %b), expected %h", name, rdata, error, value));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] value, input bit want_error,
+                              input string name);
+    bit error;
+    apb_write(address, value, error);
+    if (error !== want_error) begin
+      fail($sformatf("write of %s ended with pslverr %b, expected %b", name, error, want_error));
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] rdata;
+    bit error;
+    for (int n = 0; n < 200; n++) begin
+      apb_read(REG_STATUS, rdata, error);
+      if (!error && rdata === 32'd1) return;
+    end
+    fail("STATUS never showed core_ready");
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // Waits until every queue is empty and no frame is in flight.
+  task automatic drain(int limit, string phase, int quiet_cycles = 200);
+    longint start;
+    longint quiet;
+    string  why;
+    start = cycle;
+    quiet = cycle;
+    while (1) begin
+      @(negedge clk);
+      if (snd_beats.size() > 0 || loss_queue.size() > 0 || ack_queue.size() > 0 || model.frames_in_flight()) begin
+        quiet = cycle;
+      end
+      if (cycle - quiet >= quiet_cycles) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s did not drain in %0d cycles: %0d beats, %0d losses, %0d acks, %0d frames waiting",
+                       phase, limit, snd_beats.size(), loss_queue.size(), ack_queue.size(),
+                       model.descriptors_in_flight()));
+        break;
+      end
+    end
+    why = model.drained();
+    if (why != "") fail($sformatf("%s: %s", phase, why));
+  endtask
+
+  task automatic wait_sent(int limit, string phase);
+    longint start;
+    start = cycle;
+    while (snd_beats.size() > 0 || snd_valid === 1'b1) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: sends stalled, %0d beats left", phase, snd_beats.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle();
+    wait_cycles(int'(SETTLE_CYCLES) + 50);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n      = 1'b0;
+    core_hold  = 1'b1;
+    snd_valid  = 1'b0;
+    loss_valid = 1'b0;
+    ack_valid  = 1'b0;
+    snd_beats.delete();
+    snd_packets.delete();
+    loss_queue.delete();
+    ack_queue.delete();
+    for (int s = 0; s < NUM_SLOTS; s++) slot_busy[s] = 0;
+    repeat (length) @(negedge clk);
+    rst_n     = 1'b1;
+    core_hold = 1'b0;
+  endtask
+
+  // Ends the reset check window once the ports are ready again.
+  task automatic wait_ports_ready();
+    longint start;
+    start = cycle;
+    while (!(loss_ready === 1'b1 && ack_ready === 1'b1 && snd_ready === 1'b1)) begin
+      @(negedge clk);
+      if (reset_rise >= 0 && cycle > reset_rise + READY_LATE + 4) begin
+        fail("ports not ready 300 cycles after the core reset");
+        break;
+      end
+      if (cycle - start > 5000) begin
+        fail("ports never ready");
+        break;
+      end
+    end
+    reset_fall = -1;
+    reset_rise = -1;
+  endtask
+
+  // PACKET HELPERS
+  task automatic send_and_wait(rfr_packet p, int action, int delay);
+    queue_packet(p, action, delay);
+    wait_sent(20000, "send");
+  endtask
+
+  function automatic desc_t stream_frame(int handle, longint offset, int length, bit fin);
+    desc_t d;
+    d          = make_frame(STYLE_PLAIN);
+    d.handle   = 9'(handle);
+    d.ftype    = TYPE_STREAM | STREAM_BIT_LEN | (offset != 0 ? STREAM_BIT_OFF : 8'h00) | (fin ? STREAM_BIT_FIN : 8'h00);
+    d.value    = 62'(offset);
+    d.length   = 16'(length);
+    return d;
+  endfunction
+
+  function automatic rfr_packet single(desc_t d);
+    rfr_packet p;
+    p = make_packet(take_slot(), 0, STYLE_PLAIN);
+    p.frames.push_back(d);
+    return p;
+  endfunction
+
+  task automatic lose_packet(rfr_packet p);
+    queue_loss(p.slot, p.gen, cycle + 1);
+  endtask
+
+  task automatic ack_packet(rfr_packet p);
+    queue_ack(p.slot, p.gen, cycle + 1);
+  endtask
+
+  // Sends a full pool of 32-frame packets, which fits only when no descriptor leaked, then loses it.
+  task automatic pool_whole(string phase);
+    rfr_packet p;
+    for (int i = 0; i < NUM_BANKS * BANK_DEPTH / MAX_FRAMES; i++) begin
+      p = make_packet(take_slot(), MAX_FRAMES, STYLE_PLAIN);
+      queue_packet(p, ACT_NONE, 0);
+    end
+    wait_sent(8000, phase);
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (slot_busy[s] && model.state[s] == PKT_LIVE) queue_loss(s, model.current[s].gen, cycle + 1);
+    end
+    drain(20000, phase);
+  endtask
+
+  // Reads a counter and compares it with a model count or range.
+  task automatic expect_count(logic [11:0] address, longint low, longint high, string name);
+    logic [31:0] rdata;
+    bit error;
+    apb_read(address, rdata, error);
+    if (error || longint'(rdata) < low || longint'(rdata) > high) begin
+      fail($sformatf("%s reads %0d (error %b), expected %0d to %0d", name, rdata, error, low, high));
+    end
+  endtask
+
+  task automatic stab_command(int op, int handle);
+    bit error;
+    apb_write(REG_STAB_CMD, (32'(handle) << 16) | 32'(op), error);
+    if (error) fail($sformatf("STAB_CMD op %0d handle %0d ended in error", op, handle));
+  endtask
+
+  task automatic stab_read(int handle, output stab_row_t row);
+    logic [31:0] rdata;
+    bit error;
+    stab_command(1, handle);
+    for (int i = 0; i < 4; i++) begin
+      apb_read(REG_STAB_DATA0 + 12'(4 * i), rdata, error);
+      row[i*32 +: 32] = rdata;
+    end
+  endtask
+
+  task automatic stab_write(int handle, stab_row_t row);
+    bit error;
+    for (int i = 0; i < 4; i++) begin
+      apb_write(REG_STAB_DATA0 + 12'(4 * i), row[i*32 +: 32], error);
+    end
+    stab_command(2, handle);
+    model.write(handle, longint'(row.ack_off), longint'(row.fc_value));
+  endtask
+
+  // TRAFFIC
+  bit traffic_on = 1'b0;
+
+  // Keeps a mix of lost and acknowledged packets flowing while traffic_on is set.
+  task automatic traffic();
+    rfr_packet p;
+    int slot;
+    while (1) begin
+      @(negedge clk);
+      if (!traffic_on || snd_beats.size() > 24 || loss_queue.size() > 16 || ack_queue.size() > 16) continue;
+      slot = take_slot();
+      if (slot < 0) continue;
+      if (pick(0, 2) != 0) begin
+        p = make_packet(slot, pick(1, 8), STYLE_LOST);
+        queue_packet(p, ACT_LOSE, pick(0, 40));
+      end else begin
+        p = make_packet(slot, pick(1, 8), STYLE_ACKED);
+        queue_packet(p, ACT_ACK, pick(0, 80));
+      end
+      wait_cycles(pick(0, 6));
+    end
+  endtask
+
+  // WORKLOAD
+  longint ack_delay_max = 0;
+
+  // Retire of an acked slot shows as the send port taking a held beat of that slot's next packet.
+  task automatic ack_probe(int slot, longint accepted);
+    rfr_packet p;
+    longint start;
+    p = make_packet(slot, 1, STYLE_LOST);
+    queue_packet(p, ACT_LOSE, 0);
+    slot_kept[slot] = 0;
+    start = cycle;
+    while (model.current[slot] != p) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("ack of slot %0d never completed", slot));
+        return;
+      end
+    end
+    while (snd_ready !== 1'b1) @(posedge clk);
+    if (cycle - accepted > ack_delay_max) ack_delay_max = cycle - accepted;
+  endtask
+
+  task automatic test_workload();
+    rfr_packet lost[$];
+    rfr_packet acked[$];
+    rfr_packet p;
+    int        lost_descriptors;
+    int        acked_descriptors;
+    int        acks_sent;
+    longint    window;
+    bit        lose_next;
+
+    expect_write(REG_WALKER_ENABLE, MASK_RESET, 0, "WALKER_ENABLE");
+    rq_mode = RQ_ALWAYS;
+
+    // fill
+    snd_gap = 1;
+    lost_descriptors = 0;
+    acked_descriptors = 0;
+    while (lost_descriptors < 1450) begin
+      p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
+      queue_packet(p, ACT_NONE, 0);
+      lost.push_back(p);
+      lost_descriptors += p.frames.size();
+    end
+    while (acked_descriptors < 350) begin
+      p = make_packet(take_slot(), pick(1, 8), STYLE_ACKED);
+      queue_packet(p, ACT_NONE, 0);
+      acked.push_back(p);
+      acked_descriptors += p.frames.size();
+    end
+    wait_sent(10000, "workload fill");
+    wait_cycles(50);
+
+    // loss window
+    window = cycle + 1;
+    rq_window_start = window;
+    foreach (lost[i]) queue_loss(lost[i].slot, lost[i].gen, window);
+    snd_gap   = 4;
+    acks_sent = 0;
+    lose_next = 1;
+    fork
+      while (cycle < window + 4000) begin
+        if (acked.size() > 0 && model.current[acked[0].slot] == acked[0]) begin
+          rfr_packet done;
+          done = acked.pop_front();
+          if ((acks_sent + 1) % 4 == 0) slot_kept[done.slot] = 1;
+          queue_ack(done.slot, done.gen, cycle + 1);
+          while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
+          acks_sent++;
+          if (acks_sent % 4 == 0) begin
+            automatic int     probe = done.slot;
+            automatic longint taken = ack_edge[done.slot];
+            fork
+              ack_probe(probe, taken);
+            join_none
+          end
+          wait_cycles(15);
+        end else begin
+          wait_cycles(1);
+        end
+      end
+      while (cycle < window + 4000) begin
+        if (snd_beats.size() < 4) begin
+          if (lose_next) begin
+            p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
+            queue_packet(p, ACT_LOSE, 0);
+          end else begin
+            p = make_packet(take_slot(), pick(1, 8), STYLE_ACKED);
+            queue_packet(p, ACT_NONE, 0);
+            acked.push_back(p);
+          end
+          lose_next = !lose_next;
+        end
+        wait_cycles(1);
+      end
+    join
+    wait_cycles(10);
+
+    foreach (acked[i]) begin
+      if (model.current[acked[i].slot] == acked[i]) queue_ack(acked[i].slot, acked[i].gen, cycle + 1);
+    end
+    drain(30000, "workload");
+    wait_cycles(100);
+    $display("walk window: %0d frames requeued in 4000 cycles from cycle %0d, %0d in the first 1000",
+             rq_window_count, window, rq_early_count);
+    $display("FIGURE walks_per_kcycle %0d", rq_window_count / 4);
+    $display("FIGURE walks_per_kcycle_backlogged %0d", rq_early_count);
+    $display("FIGURE ack_delay_max %0d", ack_delay_max);
+    $display("FIGURE ack_wait_max %0d", ack_wait_max);
+  endtask
+
+  // R1: EVERY PACKET LOST, NO ACKS
+  task automatic test_pool();
+    rfr_packet p;
+    int descriptors;
+    rq_mode    = RQ_RANDOM;
+    rq_percent = 80;
+    snd_gap    = 1;
+    descriptors = 0;
+    while (descriptors < 2700) begin
+      p = make_packet(take_slot(), pick(1, MAX_FRAMES), STYLE_LOST);
+      queue_packet(p, ACT_LOSE, pick(0, 30));
+      descriptors += p.frames.size();
+    end
+    wait_sent(40000, "lost pool");
+    drain(20000, "lost pool");
+    $display("FIGURE send_stall_max %0d", snd_stall_max);
+    if (snd_stall_max > 4000) fail($sformatf("sends stalled for %0d cycles", snd_stall_max));
+    rq_mode = RQ_ALWAYS;
+    pool_whole("pool whole after losses");
+  endtask
+
+  // R2, C1: ACK ON EVERY CYCLE OF A WALK
+  int     race_offsets [int];
+  longint rq_slot_edge [NUM_SLOTS];
+
+  always @(posedge clk) begin
+    if (rq_valid === 1'b1 && rq_ready === 1'b1 && !$isunknown(rq_data[9:0])) rq_slot_edge[rq_data[9:0]] = cycle;
+  end
+
+  task automatic race(int background, int offset, output longint span);
+    rfr_packet p;
+    rfr_packet target;
+    longint    loss_seen;
+    for (int i = 0; i < background; i++) begin
+      p = make_packet(take_slot(), 8, STYLE_LOST);
+      queue_packet(p, ACT_LOSE, 0);
+    end
+    target = make_packet(take_slot(), 8, STYLE_PLAIN);
+    queue_packet(target, ACT_NONE, 0);
+    wait_sent(5000, "race send");
+    wait_cycles(2);
+    while (loss_queue.size() > 0 || loss_valid === 1'b1) @(negedge clk);
+    loss_seen = loss_edge[target.slot];
+    rq_slot_edge[target.slot] = -1;
+    queue_loss(target.slot, target.gen, cycle + 1);
+    if (offset == 0) queue_ack(target.slot, target.gen, cycle + 1);
+    while (loss_edge[target.slot] == loss_seen) @(negedge clk);
+    if (offset > 0) queue_ack(target.slot, target.gen, loss_edge[target.slot] + offset);
+    drain(5000, "race", 40);
+    if (offset >= 0) begin
+      if (!race_offsets.exists(int'(ack_edge[target.slot] - loss_edge[target.slot]))) begin
+        race_offsets[int'(ack_edge[target.slot] - loss_edge[target.slot])] = 1;
+      end
+    end
+    span = rq_slot_edge[target.slot] - loss_edge[target.slot];
+  endtask
+
+  task automatic test_ackrace();
+    longint span;
+    longint longest;
+    int     covered;
+    for (int setup = 0; setup < 2; setup++) begin
+      rq_mode = (setup == 0) ? RQ_ALWAYS : RQ_PATTERN;
+      race(setup * 8, -1, span);
+      longest = span;
+      $display("race setup %0d: last frame %0d cycles after the loss", setup, span);
+      for (int offset = 0; offset <= longest + 4; offset++) begin
+        race(setup * 8, offset, span);
+      end
+    end
+    covered = race_offsets.num();
+    $display("FIGURE ack_offsets_covered %0d", covered);
+    rq_mode = RQ_ALWAYS;
+    pool_whole("pool whole after ack races");
+  endtask
+
+  // R3, R6: RATES
+  task automatic test_rates();
+    rfr_packet batch[$];
+    rfr_packet p;
+    longint    beats;
+    longint    first;
+
+    // send rate, 8 and 32 frames
+    for (int size = 8; size <= 32; size += 24) begin
+      batch.delete();
+      for (int i = 0; i < (size == 8 ? 100 : 40); i++) begin
+        p = make_packet(take_slot(), size, STYLE_ACKED);
+        batch.push_back(p);
+      end
+      wait_cycles(10);
+      beats          = snd_beats_done;
+      snd_first_edge = -1;
+      foreach (batch[i]) queue_packet(batch[i], ACT_NONE, 0);
+      wait_sent(10000, "send rate");
+      beats = snd_beats_done - beats;
+      $display("FIGURE send_beats_per_kcycle_%0d %0d", size, beats * 1000 / (snd_last_edge - snd_first_edge + 1));
+      foreach (batch[i]) queue_ack(batch[i].slot, batch[i].gen, cycle + 1);
+      drain(20000, "send rate");
+    end
+    $display("stated send rates: one beat a cycle up to 8 frames, about one every two cycles past the eighth");
+
+    // one-frame packets lost in send order
+    batch.delete();
+    slot_cursor = 0;
+    for (int i = 0; i < 1000; i++) begin
+      p = make_packet(take_slot(), 1, STYLE_LOST);
+      batch.push_back(p);
+      queue_packet(p, ACT_NONE, 0);
+    end
+    wait_sent(10000, "one-frame fill");
+    wait_cycles(20);
+    beats = rq_count;
+    first = cycle + 1;
+    foreach (batch[i]) queue_loss(batch[i].slot, batch[i].gen, first);
+    drain(20000, "one-frame walk");
+    $display("FIGURE walks_per_kcycle_one_frame %0d", (rq_count - beats) * 1000 / (rq_last_edge - first + 1));
+  endtask
+
+  // R4, R5: ACKS
+  task automatic test_acks();
+    rfr_packet batch[$];
+    rfr_packet lost[$];
+    rfr_packet p;
+    logic [31:0] base;
+    logic [31:0] now;
+    bit        error;
+    longint    first;
+
+    // back-to-back acks of four-frame packets
+    for (int i = 0; i < 200; i++) begin
+      p = make_packet(take_slot(), 4, STYLE_ACKED);
+      batch.push_back(p);
+      queue_packet(p, ACT_NONE, 0);
+    end
+    wait_sent(10000, "reclaim fill");
+    apb_read(REG_LIST_RECLAIMED, base, error);
+    first = cycle + 1;
+    foreach (batch[i]) queue_ack(batch[i].slot, batch[i].gen, first);
+    now = base;
+    while (now - base < 200 && cycle - first < 20000) begin
+      apb_read(REG_LIST_RECLAIMED, now, error);
+    end
+    if (now - base != 200) fail($sformatf("LIST_RECLAIMED moved by %0d after 200 acks", now - base));
+    $display("FIGURE reclaim_descriptors_per_kcycle %0d", 800 * 1000 / (cycle - first));
+    $display("FIGURE ack_wait_max_back_to_back %0d", ack_wait_max);
+    drain(10000, "reclaim");
+
+    // acks at the loss rate, some of them landing on walks
+    batch.delete();
+    ack_wait_max = 0;
+    rq_mode = RQ_RANDOM;
+    rq_percent = 70;
+    for (int i = 0; i < 300; i++) begin
+      if (i % 2 == 0) begin
+        p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
+        lost.push_back(p);
+      end else begin
+        p = make_packet(take_slot(), pick(1, 8), STYLE_ACKED);
+        batch.push_back(p);
+      end
+      queue_packet(p, ACT_NONE, 0);
+    end
+    wait_sent(10000, "ack mix fill");
+    first = cycle + 1;
+    foreach (lost[i]) begin
+      queue_loss(lost[i].slot, lost[i].gen, first);
+      if (i % 6 == 5) queue_ack(lost[i - 2].slot, lost[i - 2].gen, first);
+      else queue_ack(batch[i].slot, batch[i].gen, first);
+    end
+    drain(30000, "ack mix");
+    $display("FIGURE ack_wait_max_at_loss_rate %0d", ack_wait_max);
+    if (ack_wait_max > 2000) fail($sformatf("an ack waited %0d cycles", ack_wait_max));
+    foreach (batch[i]) begin
+      if (model.current[batch[i].slot] == batch[i] && model.state[batch[i].slot] == PKT_LIVE) begin
+        queue_ack(batch[i].slot, batch[i].gen, cycle + 1);
+      end
+    end
+    rq_mode = RQ_ALWAYS;
+    drain(10000, "ack mix tail");
+    pool_whole("pool whole after acks");
+  endtask
+
+  // DEDUP HELPERS
+  task automatic ack_frame(int handle, longint offset, int length);
+    rfr_packet p;
+    p = single(stream_frame(handle, offset, length, 0));
+    send_and_wait(p, ACT_NONE, 0);
+    ack_packet(p);
+    wait_cycles(120);
+  endtask
+
+  task automatic lose_frames(desc_t frames[$]);
+    rfr_packet p;
+    p = make_packet(take_slot(), 0, STYLE_PLAIN);
+    foreach (frames[i]) p.frames.push_back(frames[i]);
+    send_and_wait(p, ACT_LOSE, 0);
+    drain(5000, "dedup loss");
+  endtask
+
+  task automatic expect_row(int handle);
+    stab_row_t row;
+    stab_read(handle, row);
+    if (longint'(row.ack_off) != model.high.ack_off[handle] || longint'(row.fc_value) != model.high.fc_value[handle]) begin
+      fail($sformatf("stream table row %0d reads ack_off %0d fc_value %0d, expected %0d and %0d", handle,
+                     row.ack_off, row.fc_value, model.high.ack_off[handle], model.high.fc_value[handle]));
+    end
+  endtask
+
+  function automatic desc_t flow_frame(int handle, logic [7:0] ftype, longint value);
+    desc_t d;
+    d        = make_frame(STYLE_PLAIN);
+    d.handle = 9'(handle);
+    d.ftype  = ftype;
+    d.value  = 62'(value);
+    return d;
+  endfunction
+
+  // R7, R8, C2, C4, C5, C6: DEDUP
+  task automatic test_dedup();
+    desc_t     frames[$];
+    desc_t     d;
+    rfr_packet p;
+    rfr_packet flows[$];
+    stab_row_t row;
+
+    // FIN and clipping at, below and above the offset
+    ack_frame(40, 0, 1000);
+    settle();
+    frames.delete();
+    frames.push_back(stream_frame(40, 1000, 0, 1));
+    frames.push_back(stream_frame(40, 1000, 50, 1));
+    frames.push_back(stream_frame(40, 500, 0, 1));
+    frames.push_back(stream_frame(40, 500, 300, 1));
+    frames.push_back(stream_frame(40, 900, 200, 1));
+    frames.push_back(stream_frame(40, 1500, 0, 1));
+    frames.push_back(stream_frame(40, 1500, 100, 1));
+    frames.push_back(stream_frame(40, 0, 1000, 0));
+    frames.push_back(stream_frame(40, 1000, 0, 0));
+    frames.push_back(stream_frame(40, 600, 600, 0));
+    frames.push_back(stream_frame(40, 2000, 10, 0));
+    d = stream_frame(40, 800, 400, 0);
+    d.ftype = TYPE_STREAM;
+    frames.push_back(d);
+    frames.push_back(stream_frame(41, 0, 0, 1));
+    frames.push_back(stream_frame(41, 0, 0, 0));
+    frames.push_back(stream_frame(41, 0, 10, 0));
+    lose_frames(frames);
+    expect_row(40);
+
+    // flow-control values
+    p = single(flow_frame(42, TYPE_MAX_DATA, 100));
+    send_and_wait(p, ACT_NONE, 0);
+    flows.push_back(p);
+    p = single(flow_frame(42, TYPE_MAX_DATA, 200));
+    send_and_wait(p, ACT_NONE, 0);
+    flows.push_back(p);
+    p = single(flow_frame(43, TYPE_MAX_STREAM_DATA, 50));
+    send_and_wait(p, ACT_NONE, 0);
+    flows.push_back(p);
+    p = single(flow_frame(43, TYPE_MAX_STREAM_DATA, 50));
+    send_and_wait(p, ACT_NONE, 0);
+    flows.push_back(p);
+    p = single(flow_frame(43, TYPE_MAX_STREAM_DATA, 49));
+    send_and_wait(p, ACT_NONE, 0);
+    flows.push_back(p);
+    settle();
+    foreach (flows[i]) lose_packet(flows[i]);
+    drain(5000, "flow control");
+    expect_row(42);
+    expect_row(43);
+
+    // acknowledged ranges out of order
+    p = single(stream_frame(44, 1000, 2000, 0));
+    send_and_wait(p, ACT_NONE, 0);
+    ack_packet(p);
+    settle();
+    frames.delete();
+    frames.push_back(stream_frame(44, 500, 2000, 0));
+    lose_frames(frames);
+    ack_frame(44, 0, 1000);
+    settle();
+    frames.delete();
+    frames.push_back(stream_frame(44, 2000, 1500, 0));
+    frames.push_back(stream_frame(44, 0, 3000, 0));
+    frames.push_back(stream_frame(44, 2999, 1, 0));
+    frames.push_back(stream_frame(44, 3000, 1, 0));
+    lose_frames(frames);
+    ack_frame(44, 3000, 1000);
+    settle();
+    frames.delete();
+    frames.push_back(stream_frame(44, 3500, 1000, 0));
+    lose_frames(frames);
+    expect_row(44);
+
+    // full side table, retry buffer and a forgotten range
+    for (int h = 46; h <= 56; h++) ack_frame(h, 100, 100);
+    settle();
+    expect_count(REG_SIDE_TABLE_FULL, model.high.forgotten, model.high.forgotten, "SIDE_TABLE_FULL");
+    ack_frame(46, 0, 100);
+    ack_frame(54, 0, 100);
+    ack_frame(55, 0, 100);
+    ack_frame(56, 0, 100);
+    settle();
+    frames.delete();
+    frames.push_back(stream_frame(46, 0, 300, 0));
+    frames.push_back(stream_frame(54, 0, 300, 0));
+    frames.push_back(stream_frame(55, 0, 300, 0));
+    frames.push_back(stream_frame(56, 0, 300, 0));
+    lose_frames(frames);
+    for (int h = 47; h <= 53; h++) ack_frame(h, 0, 100);
+    settle();
+    for (int h = 46; h <= 56; h++) expect_row(h);
+
+    // handle reuse: open clears the row, its side range and flow-control value
+    ack_frame(60, 0, 500);
+    ack_frame(60, 700, 100);
+    p = single(flow_frame(60, TYPE_MAX_DATA, 1000));
+    send_and_wait(p, ACT_NONE, 0);
+    ack_packet(p);
+    settle();
+    expect_row(60);
+    stab_command(3, 60);
+    model.open(60);
+    expect_row(60);
+    ack_frame(60, 0, 700);
+    settle();
+    expect_row(60);
+    frames.delete();
+    frames.push_back(stream_frame(60, 700, 200, 0));
+    frames.push_back(flow_frame(60, TYPE_MAX_DATA, 50));
+    lose_frames(frames);
+
+    // indirect write of a row
+    row.spare    = 4'hA;
+    row.ack_off  = 62'd300;
+    row.fc_value = 62'd5000;
+    stab_write(61, row);
+    stab_read(61, row);
+    if (row.spare != 4'hA || row.ack_off != 62'd300 || row.fc_value != 62'd5000) begin
+      fail($sformatf("row 61 reads back %h", row));
+    end
+    frames.delete();
+    frames.push_back(stream_frame(61, 0, 500, 0));
+    frames.push_back(flow_frame(61, TYPE_MAX_DATA, 4000));
+    frames.push_back(flow_frame(61, TYPE_MAX_STREAM_DATA, 5000));
+    lose_frames(frames);
+
+    // C5: an ack that kills queued frames after the walker let go still advances the row
+    p = make_packet(take_slot(), 0, STYLE_PLAIN);
+    for (int i = 0; i < 4; i++) p.frames.push_back(stream_frame(62, 100 * i, 100, 0));
+    send_and_wait(p, ACT_NONE, 0);
+    rq_mode = RQ_NEVER;
+    lose_packet(p);
+    wait_cycles(150);
+    ack_packet(p);
+    wait_cycles(20);
+    rq_mode = RQ_ALWAYS;
+    drain(5000, "kill after release");
+    settle();
+    frames.delete();
+    frames.push_back(stream_frame(62, 0, 1000, 0));
+    lose_frames(frames);
+    expect_row(62);
+  endtask
+
+  // C1, C3: SLOT REUSE
+  task automatic release_race(int dropped_last, bit with_ack, longint delay, output longint span);
+    rfr_packet target;
+    target = make_packet(take_slot(), 3, STYLE_PLAIN);
+    if (dropped_last) target.frames[2] = stream_frame(63, 0, 0, 0);
+    send_and_wait(target, ACT_NONE, 0);
+    wait_cycles(20);
+    rq_slot_edge[target.slot] = -1;
+    lose_packet(target);
+    if (with_ack) queue_ack(target.slot, target.gen, cycle + 1 + delay);
+    drain(3000, "ack at release", 40);
+    span = rq_slot_edge[target.slot] - loss_edge[target.slot];
+  endtask
+
+  task automatic test_slots();
+    rfr_packet first;
+    rfr_packet second;
+    rfr_packet third;
+    int        slot;
+
+    // ack of a packet whose last beat is still in the skid buffer
+    for (int i = 0; i < 20; i++) begin
+      first = make_packet(take_slot(), pick(1, 4), STYLE_PLAIN);
+      queue_packet(first, ACT_ACK, i % 3);
+      wait_sent(2000, "skid ack");
+    end
+    drain(3000, "skid ack");
+
+    // kept ack, kept loss, and both in either order, for a packet held behind its slot's walk
+    for (int kind = 0; kind < 4; kind++) begin
+      slot  = take_slot();
+      first = make_packet(slot, 6, STYLE_PLAIN);
+      send_and_wait(first, ACT_NONE, 0);
+      rq_mode = RQ_NEVER;
+      lose_packet(first);
+      wait_cycles(100);
+      second = make_packet(slot, 1, STYLE_PLAIN);
+      queue_packet(second, ACT_NONE, 0);
+      while (model.current[slot] != second) @(negedge clk);
+      case (kind)
+        0: queue_ack(slot, second.gen, cycle + 1);
+        1: queue_loss(slot, second.gen, cycle + 1);
+        2: begin
+          queue_ack(slot, second.gen, cycle + 1);
+          queue_loss(slot, second.gen, cycle + 3);
+        end
+        default: begin
+          queue_loss(slot, second.gen, cycle + 1);
+          queue_ack(slot, second.gen, cycle + 3);
+        end
+      endcase
+      wait_cycles(60);
+      rq_mode = RQ_ALWAYS;
+      drain(3000, "kept events");
+      third = make_packet(slot, 3, STYLE_PLAIN);
+      send_and_wait(third, ACT_LOSE, 0);
+      drain(3000, "slot after kept events");
+    end
+
+    // C1: acks around the release of lists with and without a dropped last frame
+    for (int dropped_last = 0; dropped_last < 2; dropped_last++) begin
+      longint span;
+      longint ignored;
+      release_race(dropped_last, 0, 0, span);
+      for (int offset = -5; offset <= 12; offset++) begin
+        release_race(dropped_last, 1, span + offset, ignored);
+      end
+    end
+    pool_whole("pool whole after slot reuse");
+  endtask
+
+  // REGISTERS
+  task automatic test_regs();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    stab_row_t   row;
+    rfr_packet   batch[$];
+    rfr_packet   p;
+    desc_t       frames[$];
+    longint      previous;
+
+    // APB domain, no wait state
+    apb_access(1'b0, REG_ID, '0, rdata, error, waits);
+    if (rdata !== ID_VALUE || error || waits != 0) fail($sformatf("ID reads %h after %0d waits", rdata, waits));
+    apb_access(1'b0, REG_STATUS, '0, rdata, error, waits);
+    if (rdata !== 32'd1 || error || waits != 0) fail($sformatf("STATUS reads %h after %0d waits", rdata, waits));
+    apb_access(1'b0, REG_NUM_WALKERS, '0, rdata, error, waits);
+    if (rdata !== 32'(WALKERS) || error || waits != 0) fail($sformatf("NUM_WALKERS reads %h", rdata));
+    expect_read(12'h003, ID_VALUE, "ID at 0x003");
+
+    // reset values
+    expect_read(REG_WALKER_ENABLE, MASK_RESET, "WALKER_ENABLE");
+    for (logic [11:0] a = REG_LOSS_ACCEPTED; a <= REG_SIDE_TABLE_FULL; a += 4) begin
+      expect_read(a, 32'd0, $sformatf("counter 0x%03h", a));
+    end
+    for (int i = 0; i < 4; i++) expect_read(REG_STAB_DATA0 + 12'(4 * i), 32'd0, "STAB_DATA");
+    expect_read(REG_STAB_CMD, 32'd0, "STAB_CMD");
+
+    // errors
+    apb_read(12'h054, rdata, error);
+    if (!error) fail("read of 0x054 ended without pslverr");
+    apb_read(12'hFFC, rdata, error);
+    if (!error || rdata !== 32'd0) fail("read of 0xFFC ended without pslverr or with data");
+    expect_write(REG_ID, 32'h0, 1'b1, "ID");
+    expect_write(REG_STATUS, 32'h0, 1'b1, "STATUS");
+    expect_write(REG_NUM_WALKERS, 32'h1, 1'b1, "NUM_WALKERS");
+    expect_write(REG_LOSS_ACCEPTED, 32'h5, 1'b1, "LOSS_ACCEPTED");
+    expect_write(12'h800, 32'h5, 1'b1, "unmapped 0x800");
+    expect_read(REG_ID, ID_VALUE, "ID after writes");
+    expect_read(REG_LOSS_ACCEPTED, 32'd0, "LOSS_ACCEPTED after write");
+
+    // walker enable
+    expect_write(REG_WALKER_ENABLE, 32'hFFFF_FFFF, 1'b0, "WALKER_ENABLE");
+    expect_read(REG_WALKER_ENABLE, MASK_RESET, "WALKER_ENABLE after all ones");
+    expect_write(REG_WALKER_ENABLE, 32'h15, 1'b0, "WALKER_ENABLE");
+    expect_read(REG_WALKER_ENABLE, 32'h15, "WALKER_ENABLE");
+
+    // stream table access
+    for (int i = 0; i < 4; i++) expect_write(REG_STAB_DATA0 + 12'(4 * i), 32'hA5A5_0000 + 32'(i), 1'b0, "STAB_DATA");
+    for (int i = 0; i < 4; i++) expect_read(REG_STAB_DATA0 + 12'(4 * i), 32'hA5A5_0000 + 32'(i), "STAB_DATA");
+    expect_write(REG_STAB_CMD, 32'h0123_0000, 1'b0, "STAB_CMD op 0");
+    expect_read(REG_STAB_CMD, 32'h0123_0000, "STAB_CMD");
+    stab_read(0, row);
+    if (row !== '0) fail($sformatf("row 0 reads %h after init", row));
+    stab_read(511, row);
+    if (row !== '0) fail($sformatf("row 511 reads %h after init", row));
+    row = {4'h5, 62'h1234_5678_9ABC, 62'h0FED_CBA9_8765};
+    stab_write(511, row);
+    stab_read(511, row);
+    if (row !== {4'h5, 62'h1234_5678_9ABC, 62'h0FED_CBA9_8765}) fail($sformatf("row 511 reads back %h", row));
+    expect_read(REG_STAB_CMD, 32'h01FF_0001, "STAB_CMD after a read");
+    model.write(511, 0, 0);
+    stab_write(511, '0);
+
+    // no walker: lists wait
+    expect_write(REG_WALKER_ENABLE, 32'h0, 1'b0, "WALKER_ENABLE");
+    for (int i = 0; i < 4; i++) begin
+      p = make_packet(take_slot(), 3, STYLE_LOST);
+      queue_packet(p, ACT_LOSE, 0);
+    end
+    wait_sent(2000, "walkers off");
+    previous = rq_count;
+    wait_cycles(500);
+    if (rq_count != previous) fail("frames requeued with every walker disabled");
+    expect_write(REG_WALKER_ENABLE, 32'h01, 1'b0, "WALKER_ENABLE");
+    for (int i = 0; i < 12; i++) begin
+      p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
+      queue_packet(p, ACT_LOSE, 0);
+    end
+    drain(5000, "one walker");
+    expect_write(REG_WALKER_ENABLE, MASK_RESET, 1'b0, "WALKER_ENABLE");
+
+    // counters after a sequence with every event of a slot far from the last
+    ack_frame(70, 0, 150);
+    settle();
+    frames.delete();
+    frames.push_back(stream_frame(70, 0, 100, 0));
+    frames.push_back(stream_frame(70, 100, 100, 0));
+    frames.push_back(stream_frame(70, 300, 50, 1));
+    lose_frames(frames);
+    for (int i = 0; i < 3; i++) begin
+      p = make_packet(take_slot(), 3, STYLE_PLAIN);
+      send_and_wait(p, ACT_NONE, 0);
+      batch.push_back(p);
+    end
+    lose_packet(batch[0]);
+    drain(2000, "counters");
+    ack_packet(batch[1]);
+    wait_cycles(100);
+    lose_packet(batch[1]);
+    wait_cycles(100);
+    ack_packet(batch[0]);
+    wait_cycles(100);
+    queue_ack(batch[2].slot, batch[2].gen + 4'd1, cycle + 1);
+    wait_cycles(100);
+    queue_loss(1023, 4'd9, cycle + 1);
+    wait_cycles(100);
+    lose_packet(batch[2]);
+    wait_cycles(100);
+    ack_packet(batch[2]);
+    drain(2000, "counters");
+    wait_cycles(200);
+    expect_count(REG_LOSS_ACCEPTED, model.loss_accepted, model.loss_accepted, "LOSS_ACCEPTED");
+    expect_count(REG_ACK_ACCEPTED, model.ack_accepted, model.ack_accepted, "ACK_ACCEPTED");
+    expect_count(REG_EVENT_STALE, model.stale_low, model.stale_high, "EVENT_STALE");
+    expect_count(REG_PACKET_RECORDED, model.recorded, model.recorded, "PACKET_RECORDED");
+    expect_count(REG_WALK_STARTED, model.walks, model.walks, "WALK_STARTED");
+    expect_count(REG_LIST_RECLAIMED, model.reclaimed_low + model.walks - model.walks_acked,
+                 model.reclaimed_high + model.walks - model.walks_acked, "LIST_RECLAIMED");
+    expect_count(REG_FRAME_REQUEUED, model.requeued, model.requeued, "FRAME_REQUEUED");
+    expect_count(REG_FRAME_DROPPED, model.dropped, model.dropped, "FRAME_DROPPED");
+    expect_count(REG_FRAME_CLIPPED, model.clipped, model.clipped, "FRAME_CLIPPED");
+    expect_count(REG_SIDE_TABLE_FULL, 0, 0, "SIDE_TABLE_FULL");
+  endtask
+
+  // R9, R10: RESETS
+  logic [31:0] mask_now = MASK_RESET;
+
+  // An access started in the first pclk cycle after rst_n rises needs the core, so it must fail.
+  task automatic access_after_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    while (rst_n !== 1'b0) @(negedge clk);
+    while (rst_n !== 1'b1) @(negedge clk);
+    apb_read(REG_WALKER_ENABLE, rdata, error);
+    if (!error) fail($sformatf("WALKER_ENABLE read right after a core reset ended without pslverr (%h)", rdata));
+  endtask
+
+  task automatic after_core_reset(string phase);
+    logic [31:0] rdata;
+    bit error;
+    wait_ports_ready();
+    wait_core_ready();
+    mask_now = MASK_RESET;
+    expect_read(REG_WALKER_ENABLE, MASK_RESET, {"WALKER_ENABLE after ", phase});
+    expect_read(REG_PACKET_RECORDED, 32'd0, {"PACKET_RECORDED after ", phase});
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit          error;
+    int          waits;
+    int          length;
+
+    fork
+      traffic();
+    join_none
+
+    // core reset alone, mid-traffic
+    traffic_on = 1;
+    rq_mode    = RQ_RANDOM;
+    rq_percent = 80;
+    wait_cycles(1500);
+    expect_write(REG_WALKER_ENABLE, 32'h3F, 1'b0, "WALKER_ENABLE");
+    wait_cycles(pick(0, 200));
+    fork
+      access_after_core_reset();
+      begin
+        traffic_on = 0;
+        core_reset(CORE_RESET_MIN);
+      end
+    join
+    after_core_reset("core reset in traffic");
+    traffic_on = 1;
+    wait_cycles(1500);
+    traffic_on = 0;
+    drain(20000, "traffic after core reset");
+
+    // APB reset alone on every pclk cycle of a core register write
+    apb_access(1'b1, REG_WALKER_ENABLE, 32'h11, rdata, error, waits);
+    length = waits + 3;
+    mask_now = 32'h11;
+    traffic_on = 1;
+    for (int k = 0; k <= length; k++) begin
+      previous = mask_now;
+      value  = 32'(pick(1, 126));
+      fork
+        apb_write(REG_WALKER_ENABLE, value, error);
+        begin
+          repeat (k + 1) @(negedge pclk);
+          presetn   = 1'b0;
+          apb_abort = 1'b1;
+          repeat (APB_RESET_MIN) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      apb_abort = 1'b0;
+      apb_immediate = 1'b1;
+      apb_read(REG_WALKER_ENABLE, rdata, error);
+      if (error || (rdata !== previous && rdata !== value)) begin
+        fail($sformatf("WALKER_ENABLE reads %h (error %b) after an APB reset in cycle %0d of a write of %h over %h",
+                       rdata, error, k, value, previous));
+      end
+      mask_now = 32'(pick(1, 126));
+      expect_write(REG_WALKER_ENABLE, mask_now, 1'b0, "WALKER_ENABLE after APB reset");
+      expect_read(REG_WALKER_ENABLE, mask_now, "WALKER_ENABLE after APB reset");
+    end
+
+    // mask kept through a clean APB reset
+    expect_write(REG_WALKER_ENABLE, 32'h2A, 1'b0, "WALKER_ENABLE");
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (APB_RESET_MIN) @(negedge pclk);
+    presetn = 1'b1;
+    apb_immediate = 1'b1;
+    expect_read(REG_ID, ID_VALUE, "ID right after an APB reset");
+    expect_read(REG_WALKER_ENABLE, 32'h2A, "WALKER_ENABLE through an APB reset");
+    traffic_on = 0;
+    drain(20000, "traffic through APB resets");
+
+    // core reset on every cycle of a core register read
+    apb_access(1'b0, REG_WALKER_ENABLE, '0, rdata, error, waits);
+    length = (waits + 3) * 9;
+    for (int k = 0; k <= length; k += 3) begin
+      expect_write(REG_WALKER_ENABLE, 32'h33, 1'b0, "WALKER_ENABLE");
+      fork
+        begin
+          apb_read(REG_WALKER_ENABLE, rdata, error);
+          if (!error && rdata !== 32'h33 && rdata !== MASK_RESET) begin
+            fail($sformatf("WALKER_ENABLE read across a core reset %0d cycles in returned %h", k, rdata));
+          end
+        end
+        begin
+          @(negedge pclk);
+          repeat (k + pick(0, 2)) @(negedge clk);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      after_core_reset("core reset during an access");
+    end
+
+    // both resets together at their minimum length, from a random point in traffic
+    for (int n = 0; n < 3; n++) begin
+      traffic_on = 1;
+      wait_cycles(pick(200, 800));
+      expect_write(REG_WALKER_ENABLE, 32'h0F, 1'b0, "WALKER_ENABLE");
+      fork
+        apb_write(REG_WALKER_ENABLE, 32'h07, error);
+        begin
+          repeat (pick(0, 40)) @(negedge clk);
+          apb_abort  = 1'b1;
+          presetn    = 1'b0;
+          traffic_on = 0;
+          core_reset(CORE_RESET_MIN);
+        end
+        begin
+          @(negedge pclk);
+          while (presetn !== 1'b0) @(negedge pclk);
+          repeat (APB_RESET_MIN) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      apb_abort = 1'b0;
+      if (presetn === 1'b1) apb_immediate = 1'b1;
+      apb_read(REG_WALKER_ENABLE, rdata, error);
+      if (!error) fail("WALKER_ENABLE read right after both resets ended without pslverr");
+      after_core_reset("both resets");
+    end
+    traffic_on = 0;
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    rfr_packet p;
+    fork
+      traffic();
+    join_none
+    rq_mode    = RQ_RANDOM;
+    rq_percent = 60;
+    traffic_on = 1;
+    for (int n = 0; n < 400; n++) begin
+      wait_cycles(pick(10, 40));
+      // late, duplicate and early events on random slots
+      case (pick(0, 3))
+        0: begin
+          int s;
+          s = pick(0, NUM_SLOTS - 1);
+          if (model.current[s] != null) queue_loss(s, model.current[s].gen, cycle + 1);
+        end
+        1: begin
+          int s;
+          s = pick(0, NUM_SLOTS - 1);
+          if (model.current[s] != null && model.state[s] != PKT_LIVE) queue_ack(s, model.current[s].gen, cycle + pick(1, 30));
+        end
+        2: begin
+          int s;
+          s = pick(0, NUM_SLOTS - 1);
+          if (model.current[s] != null) queue_ack(s, model.current[s].gen + 4'd8, cycle + 1);
+        end
+        default: begin
+          p = make_packet(take_slot(), pick(1, 32), STYLE_LOST);
+          queue_packet(p, ACT_LOSE, 0);
+        end
+      endcase
+    end
+    traffic_on = 0;
+    drain(20000, "random");
+    pool_whole("pool whole after random traffic");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    rng_state = rng_state ^ (64'(seed) * 64'h2545F4914F6CDD1D);
+    dma_state = dma_state ^ (64'(seed) << 7);
+    for (int i = 0; i < 4; i++) void'(random32());
+    pclk_phase = real'(pick(0, 999)) / 100.0;
+    model = new();
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(pclk_phase);
+        forever #(pclk_period / 2.0) pclk = ~pclk;
+      end
+      begin
+        wait_cycles(WATCHDOG_CYCLES);
+        $display("BENCH FAIL watchdog at cycle %0d in test %s", cycle, test_name);
+        $finish;
+      end
+    join_none
+
+    // power-on reset, the through bus idle so that its stations become known
+    dma_on = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(pclk_period * (APB_RESET_MIN + 2));
+    @(negedge clk);
+    thru_known = 1'b1;
+    dma_on = 1'b1;
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    wait_cycles(3);
+    core_live  = 1'b1;
+    wait_ports_ready();
+    wait_core_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "pool":     test_pool();
+      "ackrace":  test_ackrace();
+      "rates":    test_rates();
+      "acks":     test_acks();
+      "dedup":    test_dedup();
+      "slots":    test_slots();
+      "regs":     test_regs();
+      "resets":   test_resets();
+      "random":   test_random();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain(20000, "end of test");
+    expect_count(REG_TAIL_MISMATCH, 0, 0, "TAIL_MISMATCH");
+    $display("requeued %0d frames, %0d through-bus beats, %0d cycles", rq_count, dma_beats, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
