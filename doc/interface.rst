@@ -628,7 +628,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous, active low. Each is synchronized in its own clock domain by
 two flops and a distribution register, so the logic enters and leaves reset three edges after the input
-changes. In test mode (``test_mode`` = 1) the two synchronizing flops are bypassed.
+changes. In test mode (``test_mode`` = 1) the pin asserts reset at the distribution register
+directly, one edge after it falls, and release still passes the synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -670,8 +671,8 @@ the matching valid is 1. The stations take no reset, so ``dma_s_valid`` is unkno
 Test
 ----
 
-In functional use ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` = 1 the reset synchronizers are
-bypassed, and while ``scan_en`` = 1 every macro enable is held low and every clock gate is open. There are
+In functional use ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` = 1 the reset pins assert reset
+without the synchronizers, and while ``scan_en`` = 1 every macro enable is held low and every clock gate is open. There are
 16 scan chains, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``.
 
 Rates

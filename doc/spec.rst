@@ -240,7 +240,9 @@ Test and scan
 The design uses full scan with 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, so no chain
 mixes clocks. About 17,000 core flops give chains of about 1,130, or about 11.3 us a load at the 100 MHz
 shift clock. Flops are swapped to scan flops after the floorplan and stitched by location after a first
-placement. In test mode the reset synchronizers are bypassed, and while ``scan_en`` is high the macro
+placement. In test mode a reset pin asserts reset past its synchronizer, which is built as
+an AND with the synchronized value, not a mux, because a mux was synthesized with a consensus term
+that let the raw pin reach the reset tree in functional mode. While ``scan_en`` is high the macro
 enables are held low and the clock gates are open.
 
 Floorplan

@@ -20,7 +20,10 @@ module rfr_reset_sync #(
   end
 
   // SCAN BYPASS
-  assign selected = test_mode ? rst_n_in : synced;
+  // In test mode the pin asserts reset at once and releases it through the
+  // synchronizer. A plain mux here was built with a consensus term that let the
+  // raw pin reach the outputs in functional mode.
+  assign selected = synced & (rst_n_in | ~test_mode);
 
   // DISTRIBUTION
   always_ff @(posedge clk) begin
