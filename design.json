@@ -58,7 +58,7 @@
   "model": "tb/rfr_model.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_walks_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
