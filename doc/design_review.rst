@@ -135,6 +135,7 @@ The C6 fix as first written let a full retry buffer hold ``adv_ready`` low. The 
 that this deadlocks: the advance that would fold a range and free an entry sits behind the held channel,
 and no entry ever frees. Forgetting the range at that point keeps acks moving and costs only trimming.
 
-The decision stage takes one event a cycle, and a lost packet costs three events (loss, release and
-retire). Packets of one frame therefore walk at about 333 per kcycle, and ``one_frame_loss`` reports that
-figure rather than 1000. The workload's mix of one to eight frames averages about 0.85 events a cycle.
+The decision stage takes one event a cycle. As first built, a lost packet cost three events (loss,
+release and retire), so one-frame packets walked at 333 per kcycle. Retire now writes the slot state
+beside the stage, a lost packet costs two events, and one-frame packets walk at about 500 per kcycle.
+That run reports its figure rather than 1000, and the remaining limit is listed as open.

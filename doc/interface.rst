@@ -268,7 +268,7 @@ A slot is reused only after its previous packet was acknowledged or declared los
 each use of a slot a gen that differs from the previous one, because events are matched on slot and gen
 and a late event of the old use would otherwise apply to the new one.
 
-The block accepts a beat whenever ``snd_ready`` is 1. Accepted beats wait in a skid buffer of two beats.
+The block accepts a beat whenever ``snd_ready`` is 1. Accepted beats wait in a skid buffer of three beats.
 A beat whose slot is not FREE stays there, and ``snd_ready`` stays 0, until that slot is retired. The
 packet is recorded (PACKET_RECORDED counts it) once its last beat and its packet map entry are written.
 
@@ -281,8 +281,9 @@ within a packet is a sender error. The block does not detect it and the result i
 Loss and ack ports
 ------------------
 
-Each port accepts at most one event a cycle. All events (loss, ack, and the block's own record, release
-and retire events) pass one decision stage in acceptance order, one a cycle. A loss and an ack accepted
+Each port accepts at most one event a cycle. All events (loss, ack, and the block's own record and
+release events) pass one decision stage in acceptance order, one a cycle. The retire that ends a reclaim
+writes the slot state beside that stage, since an event that finds RECLAIM or FREE is stale either way. A loss and an ack accepted
 on the same edge are decided ack first.
 
 An event applies to a slot when the slot is not FREE and its gen equals the gen recorded for the slot.
@@ -334,7 +335,7 @@ ack, is stale.
 
 ``loss_ready`` and ``ack_ready`` are 0 while the core is in reset, during init, and when the event
 pipeline or reclaim is full. Reclaim holds at least six lists at once. An ack is complete when its retire
-has passed the decision stage, and the longest ack delay is measured from acceptance to that point.
+has written FREE into the slot state, and the longest ack delay is measured from acceptance to that point.
 
 Kill
 ----
@@ -695,7 +696,7 @@ Rates
    * - Requeue port
      - one frame a cycle
 
-The workload loses packets of 1 to 8 frames over at least 4,000 cycles, acks other packets at most once
-in 16 cycles, sends at most one beat in 4 cycles and keeps ``rq_ready`` at 1. Every lost packet costs
-three decision stage events (loss, release, retire), so a run made only of one-frame packets walks at
-about 333 descriptors per 1000 cycles.
+The workload loses packets of 1 to 8 frames over at least 4,000 cycles, acks other packets at least once
+in 16 cycles, sends at least one beat in 4 cycles and keeps ``rq_ready`` at 1. Every lost packet costs
+two decision stage events (loss, release), so a run made only of one-frame packets walks at about 500
+descriptors per 1000 cycles.

@@ -50,7 +50,7 @@ Units
      - four packet map macros (macro = slot[1:0], row = slot[9:2]) and the slot-state flops
    * - ``rfr_send``
      - 1
-     - two-beat skid buffer, bank choice, descriptor writes, packet map record, FC_RECORD
+     - three-beat skid buffer, bank choice, descriptor writes, packet map record, FC_RECORD
    * - ``rfr_reclaim``
      - 1
      - at least six jobs, list reads, ACK_ADVANCE, splice, retire
@@ -158,11 +158,12 @@ Rates
 
 * Seven walkers offer 7/6 hops a cycle. The merge caps the walk at one descriptor a cycle, and the
   surplus covers bank conflicts and the gap between lists.
-* The decision stage takes one event a cycle of any kind. A lost packet costs three (loss, release,
-  retire), an acked one two (ack, retire), and every packet one record. In the workload (packets of 1 to
-  8 frames, 4.5 on average, walked at one descriptor a cycle, acks at 1/16 and sends at 1/4 of a beat a
-  cycle) that is 0.22 x 3 + 0.06 x 2 + 0.06 = 0.85 events a cycle. One-frame packets lost back to back
-  are limited to about 333 walked per 1000 cycles by this stage.
+* The decision stage takes one event a cycle of any kind. A lost packet costs two (loss, release), an
+  acked one one (ack), and every packet one record. Retires write the slot state through a second port
+  beside the stage. In the workload (packets of 1 to 8 frames, 4.5 on average, walked at one descriptor a
+  cycle, acks at 1/16 of a cycle) that is 0.22 x 2 + 0.06 + 0.28 = 0.78 events a cycle when every walked
+  packet was sent in the window. One-frame packets lost back to back are limited to about 500 walked
+  per 1000 cycles by this stage.
 * Each bank takes, per descriptor, a write and a free-list pop when sent, a read per walk and a read
   when acked, and one splice write per packet.
 * The stream table takes at most one LOOKUP a cycle. ACK_ADVANCE arrives at about 0.28 a cycle in the

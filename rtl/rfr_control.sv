@@ -106,7 +106,6 @@ module rfr_control
 
   logic                        ret_valid;
   logic [9:0]                  ret_slot;
-  logic                        ret_ready;
   logic                        job_valid;
   logic                        job_ack;
   logic [9:0]                  job_slot;
@@ -151,7 +150,6 @@ module rfr_control
     .memo_hit       (memo_hit),
     .ret_valid      (ret_valid),
     .ret_slot       (ret_slot),
-    .ret_ready      (ret_ready),
     .job_valid      (job_valid),
     .job_ack        (job_ack),
     .job_slot       (job_slot),
@@ -189,6 +187,8 @@ module rfr_control
     .st_slot    (st_slot),
     .st_we      (st_we),
     .st_wstate  (st_wstate),
+    .ret_valid  (ret_valid),
+    .ret_slot   (ret_slot),
     .chk_slot   (chk_slot),
     .chk_state  (chk_state)
   );
@@ -256,7 +256,6 @@ module rfr_control
     .adv_ready      (adv_ready),
     .ret_valid      (ret_valid),
     .ret_slot       (ret_slot),
-    .ret_ready      (ret_ready),
     .stat_reclaimed (stats.list_reclaimed)
   );
 

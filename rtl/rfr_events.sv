@@ -49,7 +49,6 @@ module rfr_events
   // RETIRE AND RECLAIM JOBS
   input  logic                        ret_valid,
   input  logic [9:0]                  ret_slot,
-  output logic                        ret_ready,
   output logic                        job_valid,
   output logic                        job_ack,
   output logic [9:0]                  job_slot,
@@ -78,8 +77,7 @@ module rfr_events
     EV_LOSS    = 3'd0,
     EV_ACK     = 3'd1,
     EV_RECORD  = 3'd2,
-    EV_RELEASE = 3'd3,
-    EV_RETIRE  = 3'd4
+    EV_RELEASE = 3'd3
   } event_kind_t;
 
   typedef struct packed {
@@ -124,6 +122,7 @@ module rfr_events
   // LOSS QUEUE
   logic       loss_push;
   logic       loss_pop;
+  logic       loss_ready_q;
   logic       loss_wptr;
   logic       loss_rptr;
   logic [1:0] loss_count;
@@ -131,17 +130,20 @@ module rfr_events
   logic [9:0] loss_slot [2];
   logic [3:0] loss_gen  [2];
 
+  // The distributed reset is a flop too, so the gated ready still leaves through one gate. It
+  // drops on the edge the unit enters reset instead of one edge later.
+  assign loss_ready      = loss_ready_q & rst_n;
   assign loss_push       = loss_valid & loss_ready;
   assign loss_count_next = loss_count + {1'b0, loss_push} - {1'b0, loss_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loss_wptr  <= 1'b0;
-      loss_rptr  <= 1'b0;
-      loss_count <= 2'd0;
-      loss_ready <= 1'b0;
-      loss_slot  <= '{default: '0};
-      loss_gen   <= '{default: '0};
+      loss_wptr    <= 1'b0;
+      loss_rptr    <= 1'b0;
+      loss_count   <= 2'd0;
+      loss_ready_q <= 1'b0;
+      loss_slot    <= '{default: '0};
+      loss_gen     <= '{default: '0};
     end else begin
       if (loss_push) begin
         loss_slot[loss_wptr] <= loss_data.slot;
@@ -151,8 +153,8 @@ module rfr_events
       if (loss_pop) begin
         loss_rptr <= ~loss_rptr;
       end
-      loss_count <= loss_count_next;
-      loss_ready <= init_done & (loss_count_next < 2'd2);
+      loss_count   <= loss_count_next;
+      loss_ready_q <= init_done & (loss_count_next < 2'd2);
     end
   end
 
@@ -164,9 +166,12 @@ module rfr_events
   logic [1:0] rel_count;
   logic [1:0] rel_count_next;
   release_t   rel_entry [2];
+  logic [1:0] rel_live;
+  logic       rel_head_live;
 
   assign rel_push       = rel_valid & rel_ready;
   assign rel_count_next = rel_count + {1'b0, rel_push} - {1'b0, rel_pop};
+  assign rel_head_live  = (rel_count != 2'd0) & rel_live[rel_rptr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,9 +180,17 @@ module rfr_events
       rel_count <= 2'd0;
       rel_ready <= 1'b0;
       rel_entry <= '{default: '0};
+      rel_live  <= 2'b00;
     end else begin
+      // Undecided releases of the killed packet are dropped, so its ack finds WALK
+      for (int i = 0; i < 2; i++) begin
+        if (kill.valid & (kill.slot == rel_entry[i].slot) & (kill.gen == rel_entry[i].gen)) begin
+          rel_live[i] <= 1'b0;
+        end
+      end
       if (rel_push) begin
         rel_entry[rel_wptr] <= rel;
+        rel_live[rel_wptr]  <= 1'b1;
         rel_wptr            <= ~rel_wptr;
       end
       if (rel_pop) begin
@@ -215,34 +228,30 @@ module rfr_events
 
   // EVENT SELECTION
   logic   sel_ack;
-  logic   sel_ret;
   logic   sel_rel;
   logic   sel_rec;
   logic   sel_loss;
   stage_t p0;
 
+  // A dead release at the head is popped without taking the stage. The kill cycle never selects a
+  // release (the ack wins), so a release killed there is never offered.
   assign sel_ack  = ack_held;
-  assign sel_ret  = ~ack_held & ret_valid;
-  assign sel_rel  = ~ack_held & ~ret_valid & (rel_count != 2'd0) & job_room;
-  assign sel_rec  = ~ack_held & ~ret_valid & ~sel_rel & rec_valid & job_room & stage_room;
-  assign sel_loss = ~ack_held & ~ret_valid & ~sel_rel & ~sel_rec & (loss_count != 2'd0) & stage_room;
+  assign sel_rel  = ~ack_held & rel_head_live & job_room;
+  assign sel_rec  = ~ack_held & ~sel_rel & rec_valid & job_room & stage_room;
+  assign sel_loss = ~ack_held & ~sel_rel & ~sel_rec & (loss_count != 2'd0) & stage_room;
 
-  assign ret_ready = sel_ret;
   assign rec_ready = sel_rec;
-  assign rel_pop   = sel_rel;
+  assign rel_pop   = sel_rel | ((rel_count != 2'd0) & ~rel_live[rel_rptr]);
   assign loss_pop  = sel_loss;
 
   always_comb begin
     p0        = '0;
-    p0.valid  = sel_ack | sel_ret | sel_rel | sel_rec | sel_loss;
+    p0.valid  = sel_ack | sel_rel | sel_rec | sel_loss;
     p0.entry  = rec_entry;
     if (sel_ack) begin
       p0.kind = EV_ACK;
       p0.slot = ack_slot;
       p0.gen  = ack_gen;
-    end else if (sel_ret) begin
-      p0.kind = EV_RETIRE;
-      p0.slot = ret_slot;
     end else if (sel_rel) begin
       p0.kind = EV_RELEASE;
       p0.slot = rel_entry[rel_rptr].slot;
@@ -259,14 +268,15 @@ module rfr_events
   end
 
   // PACKET MAP ACCESS
-  assign acc_valid = p0.valid & ~sel_ret;
+  assign acc_valid = p0.valid;
   assign acc_write = sel_rec;
   assign acc_slot  = p0.slot;
   assign acc_wdata = rec_entry;
 
   // LOOKUP STAGES
-  // The slot state is read one stage early. When the decision writes the same slot in that
-  // cycle, its new state is taken instead, so every event still sees the state left by the one before.
+  // The slot state is read one stage early. When the decision or a retire writes the same slot in
+  // that cycle, its new state is taken instead, so every event still sees the state left by the one
+  // before. The two writes never meet on one slot, because the decision writes no RECLAIM slot.
   logic        p1_hit;
   slot_state_t st_state;
 
@@ -287,6 +297,8 @@ module rfr_events
       end
       if (st_we & (st_slot == p1.slot)) begin
         st_state <= st_wstate;
+      end else if (ret_valid & (ret_slot == p1.slot)) begin
+        st_state <= SLOT_FREE;
       end else begin
         st_state <= look_state;
       end
@@ -294,13 +306,17 @@ module rfr_events
   end
 
   // DECISION
+  // Retires bypass this stage and write RECLAIM to FREE beside it. An event decided in the cycle of
+  // its slot's retire still sees RECLAIM, which orders it just before the retire. That order is
+  // safe for every kind: a loss or ack on RECLAIM is stale, and it would be stale on the FREE slot
+  // too, since a packet pending on the slot carries a new gen. A release on RECLAIM writes nothing.
+  // A record never meets RECLAIM, because send starts a packet only on a FREE slot.
   logic p2_hit;
   logic killed;
   logic gen_match;
   logic current;
   logic stage_push;
   logic stale;
-  logic retired;
 
   assign p2_hit    = kill.valid & (kill.slot == p2.slot) & (kill.gen == p2.gen);
   assign killed    = p2.killed | p2_hit;
@@ -322,7 +338,6 @@ module rfr_events
     memo_valid = 1'b0;
     rec_done   = 1'b0;
     stale      = 1'b0;
-    retired    = 1'b0;
     if (p2.valid) begin
       case (p2.kind)
         EV_LOSS: begin
@@ -351,15 +366,15 @@ module rfr_events
           end
         end
         EV_RELEASE: begin
-          if ((st_state == SLOT_WALK) & gen_match) begin
+          if (~killed & (st_state == SLOT_WALK) & gen_match) begin
             st_we     = 1'b1;
             st_wstate = SLOT_RECLAIM;
             job_valid = 1'b1;
-          end else if (~((st_state == SLOT_RECLAIM) & gen_match)) begin
+          end else if (~killed & ~((st_state == SLOT_RECLAIM) & gen_match)) begin
             stale = 1'b1;
           end
         end
-        EV_RECORD: begin
+        default: begin  // EV_RECORD
           rec_done = 1'b1;
           st_we    = 1'b1;
           if (memo_head_ack) begin
@@ -373,11 +388,6 @@ module rfr_events
             st_wstate = SLOT_LIVE;
           end
         end
-        default: begin
-          st_we     = 1'b1;
-          st_wstate = SLOT_FREE;
-          retired   = 1'b1;
-        end
       endcase
     end
   end
@@ -386,7 +396,7 @@ module rfr_events
     if (!rst_n) begin
       jobs_used <= '0;
     end else begin
-      jobs_used <= jobs_used + JOB_BITS'(job_valid) - JOB_BITS'(retired);
+      jobs_used <= jobs_used + JOB_BITS'(job_valid) - JOB_BITS'(ret_valid);
     end
   end
 
@@ -446,14 +456,17 @@ module rfr_events
   // An accepted ack enters the pipeline without a credit check, so ready is only granted while a
   // reclaim job stays free for it, and other events leave one job free while ready is high.
   logic [JOB_BITS:0] ack_claims;
+  logic              ack_ready_q;
+
+  assign ack_ready = ack_ready_q & rst_n;
 
   assign ack_claims = job_claims + {{JOB_BITS{1'b0}}, needs_job(p0.valid, p0.kind)} + {{JOB_BITS{1'b0}}, ack_accept};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_ready <= 1'b0;
+      ack_ready_q <= 1'b0;
     end else begin
-      ack_ready <= init_done & (ack_claims < (JOB_BITS+1)'(JOB_SLOTS));
+      ack_ready_q <= init_done & (ack_claims < (JOB_BITS+1)'(JOB_SLOTS));
     end
   end
 

@@ -21,6 +21,8 @@ module rfr_pmap
   input  logic [9:0]  st_slot,
   input  logic        st_we,
   input  slot_state_t st_wstate,
+  input  logic        ret_valid,   // RECLAIM to FREE
+  input  logic [9:0]  ret_slot,
 
   // SEND CHECK
   input  logic [9:0]  chk_slot,
@@ -28,6 +30,7 @@ module rfr_pmap
 );
 
   // SLOT STATES
+  // Retire and decision writes never address one slot in the same cycle (see rfr_events).
   slot_state_t slot_state [NUM_SLOTS];
 
   always_ff @(posedge clk) begin
@@ -35,13 +38,19 @@ module rfr_pmap
       for (int s = 0; s < NUM_SLOTS; s++) begin
         slot_state[s] <= SLOT_FREE;
       end
-    end else if (st_we) begin
-      slot_state[st_slot] <= st_wstate;
+    end else begin
+      if (ret_valid) begin
+        slot_state[ret_slot] <= SLOT_FREE;
+      end
+      if (st_we) begin
+        slot_state[st_slot] <= st_wstate;
+      end
     end
   end
 
+  // The send check sees a retire in its own cycle, so a held beat starts one cycle sooner
   assign look_state = slot_state[look_slot];
-  assign chk_state  = slot_state[chk_slot];
+  assign chk_state  = (ret_valid & (ret_slot == chk_slot)) ? SLOT_FREE : slot_state[chk_slot];
 
   // MACROS
   logic [3:0][31:0] macro_rdata;

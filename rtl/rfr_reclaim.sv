@@ -42,7 +42,6 @@ module rfr_reclaim
   // RETIRE
   output logic                           ret_valid,
   output logic [9:0]                     ret_slot,
-  input  logic                           ret_ready,
 
   output logic                           stat_reclaimed
 );
@@ -140,7 +139,8 @@ module rfr_reclaim
 
   // RETIRE CHOICE
   // An acked list retires only after its advances have left, so the stream table has taken every
-  // ACK_ADVANCE of a packet before its slot can be reused.
+  // ACK_ADVANCE of a packet before its slot can be reused. The retire writes the slot state itself,
+  // one a cycle, and never waits.
   logic [JOB_BITS-1:0] ret_job;
 
   always_comb begin
@@ -230,7 +230,7 @@ module rfr_reclaim
         end
       end
 
-      if (ret_valid & ret_ready) begin
+      if (ret_valid) begin
         job_live[ret_job] <= 1'b0;
       end
 

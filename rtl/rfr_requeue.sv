@@ -87,8 +87,9 @@ module rfr_requeue
   // leaves through one gate from registers.
   logic port_match;
 
+  // rq_valid also falls on the edge the unit enters reset, one edge before port_valid clears
   assign port_kill = port_valid && port_match;
-  assign rq_valid  = port_valid && !port_kill;
+  assign rq_valid  = port_valid && !port_kill && rst_n;
   assign transfer  = rq_valid && rq_ready;
 
   // HEAD
@@ -213,15 +214,28 @@ module rfr_requeue
   end
 
   // RELEASE
+  // A release that the kill hits is dropped here, so the ack still finds its walk undecided. That
+  // includes the release of a last frame transferred on the acceptance edge itself.
   release_t [REL_DEPTH-1:0] rel_entry;
+  logic [REL_DEPTH-1:0]     rel_live;
+  logic [REL_DEPTH-1:0]     rel_kill;
   logic [1:0]               rel_wr;
   logic [1:0]               rel_rd;
   logic                     rel_push;
   logic                     rel_pop;
+  logic                     rel_drop;
+
+  always_comb begin
+    for (int i = 0; i < REL_DEPTH; i++) begin
+      rel_kill[i] = copy_valid && rel_live[i]
+                 && rel_entry[i].slot == copy_slot && rel_entry[i].gen == copy_gen;
+    end
+  end
 
   assign rel_push  = last_transfer || marker_release;
-  assign rel_pop   = rel_valid && rel_ready;
-  assign rel_valid = rel_count != '0;
+  assign rel_valid = rel_count != '0 && rel_live[rel_rd] && !rel_kill[rel_rd];
+  assign rel_drop  = rel_count != '0 && !rel_valid;
+  assign rel_pop   = (rel_valid && rel_ready) || rel_drop;
   assign rel       = rel_entry[rel_rd];
 
   always_ff @(posedge clk) begin
@@ -229,12 +243,16 @@ module rfr_requeue
       rel_wr    <= '0;
       rel_rd    <= '0;
       rel_count <= '0;
+      rel_live  <= '0;
     end else begin
-      if (rel_push) begin
-        rel_wr <= rel_wr + 2'd1;
-      end
+      rel_live <= rel_live & ~rel_kill;
       if (rel_pop) begin
+        rel_live[rel_rd] <= 1'b0;
         rel_rd <= rel_rd + 2'd1;
+      end
+      if (rel_push) begin
+        rel_live[rel_wr] <= 1'b1;
+        rel_wr <= rel_wr + 2'd1;
       end
       rel_count <= rel_count + 3'(rel_push) - 3'(rel_pop);
     end

@@ -53,25 +53,36 @@ module rfr_send
   localparam int PEND_BITS = $clog2(PEND_DEPTH);
 
   // SKID BUFFER
-  logic             skid_push;
-  logic             skid_pop;
-  logic             skid_wptr;
-  logic             skid_rptr;
-  logic [1:0]       skid_count;
-  logic [1:0]       skid_count_next;
-  logic [1:0]       skid_clk;
-  send_beat_t [1:0] skid_beat;
-  send_beat_t       head;
-  logic             head_valid;
+  // Three entries, so the beat behind the head is present at the full rate and its slot can be
+  // checked a cycle before it reaches the head.
+  localparam int SKID_DEPTH = 3;
 
+  logic                        skid_push;
+  logic                        skid_pop;
+  logic [1:0]                  skid_wptr;
+  logic [1:0]                  skid_rptr;
+  logic [1:0]                  skid_second;
+  logic [1:0]                  skid_count;
+  logic [1:0]                  skid_count_next;
+  logic [SKID_DEPTH-1:0]       skid_clk;
+  send_beat_t [SKID_DEPTH-1:0] skid_beat;
+  send_beat_t                  head;
+  logic                        head_valid;
+  logic                        snd_ready_q;
+
+  function automatic logic [1:0] skid_next(logic [1:0] ptr);
+    return (ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : ptr + 2'd1;
+  endfunction
+
+  assign snd_ready = snd_ready_q & rst_n;
   assign skid_push = snd_valid & snd_ready;
 
-  for (genvar e = 0; e < 2; e++) begin : g_skid
+  for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_skid
     send_beat_t beat;
 
     rfr_clock_gate u_gate (
       .clk     (clk),
-      .en      (skid_push & (skid_wptr == e[0])),
+      .en      (skid_push & (skid_wptr == 2'(e))),
       .test_en (scan_en),
       .gclk    (skid_clk[e])
     );
@@ -83,8 +94,9 @@ module rfr_send
     assign skid_beat[e] = beat;
   end
 
-  assign head       = skid_beat[skid_rptr];
-  assign head_valid = skid_count != 2'd0;
+  assign skid_second = skid_next(skid_rptr);
+  assign head        = skid_beat[skid_rptr];
+  assign head_valid  = skid_count != 2'd0;
 
   // PENDING PACKETS
   // Every packet from its first beat at the port until its record is decided, oldest first.
@@ -164,18 +176,18 @@ module rfr_send
   // entry behind it, so the next packet can start right after the last beat of the one before.
   // A result stays valid while its entry waits. A slot only leaves FREE through the record of a
   // started packet, and the started packets and the head are all compared.
-  logic       check_head;
-  logic       check_entry;
-  logic       check_present;
-  logic       check_first;
-  logic       ahead_match;
-  logic       slot_free;
-  logic [1:0] chk_ok;
-  logic       head_blocked;
+  logic                  check_head;
+  logic [1:0]            check_entry;
+  logic                  check_present;
+  logic                  check_first;
+  logic                  ahead_match;
+  logic                  slot_free;
+  logic [SKID_DEPTH-1:0] chk_ok;
+  logic                  head_blocked;
 
   assign check_head    = head_valid & head.first & ~chk_ok[skid_rptr];
-  assign check_entry   = check_head ? skid_rptr : ~skid_rptr;
-  assign check_present = check_head | (skid_count == 2'd2);
+  assign check_entry   = check_head ? skid_rptr : skid_second;
+  assign check_present = check_head | (skid_count >= 2'd2);
   assign check_first   = skid_beat[check_entry].first;
   assign chk_slot      = skid_beat[check_entry].slot;
   assign ahead_match   = ~check_head & head.first & (head.slot == chk_slot);
@@ -183,13 +195,13 @@ module rfr_send
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chk_ok       <= 2'b00;
+      chk_ok       <= '0;
       head_blocked <= 1'b0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        if ((skid_pop & (skid_rptr == e[0])) | (skid_push & (skid_wptr == e[0]))) begin
+      for (int e = 0; e < SKID_DEPTH; e++) begin
+        if ((skid_pop & (skid_rptr == 2'(e))) | (skid_push & (skid_wptr == 2'(e)))) begin
           chk_ok[e] <= 1'b0;
-        end else if (check_present & (check_entry == e[0])) begin
+        end else if (check_present & (check_entry == 2'(e))) begin
           chk_ok[e] <= check_first & slot_free;
         end
       end
@@ -259,7 +271,6 @@ module rfr_send
   assign head_fc  = (head.desc.ftype == TYPE_MAX_DATA) | (head.desc.ftype == TYPE_MAX_STREAM_DATA);
   assign bwr_free = ~bwr_valid | bwr_ready;
   assign fc_free  = ~fc_valid | fc_ready | ~head_fc;
-  assign rec_free = ~rec_wait & (~rec_valid | rec_ready);
   assign bank     = busy ? cur_bank : next_bank;
   assign index    = free_index[bank];
 
@@ -287,19 +298,12 @@ module rfr_send
       bwr         <= '0;
       fc_valid    <= 1'b0;
       fc          <= '0;
-      rec_wait    <= 1'b0;
-      rec_valid   <= 1'b0;
-      rec_slot    <= 10'd0;
-      rec_entry   <= '0;
     end else begin
       if (bwr_ready) begin
         bwr_valid <= 1'b0;
       end
       if (fc_ready) begin
         fc_valid <= 1'b0;
-      end
-      if (rec_ready) begin
-        rec_valid <= 1'b0;
       end
 
       if (take) begin
@@ -327,28 +331,59 @@ module rfr_send
         end
       end
 
-      // Last descriptor links to itself, and the record waits until that write is taken. A new
-      // packet can start in the same cycle, since its first beat writes nothing.
+      // Last descriptor links to itself. A new packet can start in the same cycle, since its first
+      // beat writes nothing.
       final_write <= (take & head.last) | (final_write & ~finish);
       if (finish) begin
-        bwr_valid       <= 1'b1;
-        bwr.bank        <= cur_bank;
-        bwr.index       <= prev_index;
-        bwr.desc        <= prev_desc;
-        bwr.desc.link   <= {cur_bank, prev_index};
-        rec_wait        <= 1'b1;
-        rec_slot        <= cur_slot;
-        rec_entry.spare <= 3'd0;
-        rec_entry.gen   <= cur_gen;
-        rec_entry.count <= cur_count;
-        rec_entry.tail  <= prev_index;
-        rec_entry.head  <= {cur_bank, head_index};
+        bwr_valid     <= 1'b1;
+        bwr.bank      <= cur_bank;
+        bwr.index     <= prev_index;
+        bwr.desc      <= prev_desc;
+        bwr.desc.link <= {cur_bank, prev_index};
       end
+    end
+  end
 
-      if (rec_wait & bwr_ready) begin
-        rec_wait  <= 1'b0;
-        rec_valid <= 1'b1;
+  // RECORD QUEUE
+  // Two entries, so one-frame packets can finish every cycle. The newest record waits (rec_wait)
+  // until the bank has taken its last descriptor write, so no walk can read the list before it. An
+  // older entry is always past that point, because a finish needs the write register free.
+  logic [9:0]  rec_slot_q  [2];
+  pmap_entry_t rec_entry_q [2];
+  logic        rec_wptr;
+  logic        rec_rptr;
+  logic [1:0]  rec_count;
+  logic        rec_pop;
+
+  assign rec_valid = (rec_count == 2'd2) | ((rec_count == 2'd1) & ~rec_wait);
+  assign rec_slot  = rec_slot_q[rec_rptr];
+  assign rec_entry = rec_entry_q[rec_rptr];
+  assign rec_pop   = rec_valid & rec_ready;
+  assign rec_free  = (rec_count != 2'd2) | rec_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_wait    <= 1'b0;
+      rec_wptr    <= 1'b0;
+      rec_rptr    <= 1'b0;
+      rec_count   <= 2'd0;
+      rec_slot_q  <= '{default: '0};
+      rec_entry_q <= '{default: '0};
+    end else begin
+      rec_wait <= finish | (rec_wait & ~bwr_ready);
+      if (finish) begin
+        rec_slot_q[rec_wptr]        <= cur_slot;
+        rec_entry_q[rec_wptr].spare <= 3'd0;
+        rec_entry_q[rec_wptr].gen   <= cur_gen;
+        rec_entry_q[rec_wptr].count <= cur_count;
+        rec_entry_q[rec_wptr].tail  <= prev_index;
+        rec_entry_q[rec_wptr].head  <= {cur_bank, head_index};
+        rec_wptr                    <= ~rec_wptr;
       end
+      if (rec_pop) begin
+        rec_rptr <= ~rec_rptr;
+      end
+      rec_count <= rec_count + {1'b0, finish} - {1'b0, rec_pop};
     end
   end
 
@@ -362,20 +397,20 @@ module rfr_send
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_wptr  <= 1'b0;
-      skid_rptr  <= 1'b0;
-      skid_count <= 2'd0;
-      snd_ready  <= 1'b0;
+      skid_wptr   <= 2'd0;
+      skid_rptr   <= 2'd0;
+      skid_count  <= 2'd0;
+      snd_ready_q <= 1'b0;
     end else begin
       if (skid_push) begin
-        skid_wptr <= ~skid_wptr;
+        skid_wptr <= skid_next(skid_wptr);
       end
       if (skid_pop) begin
-        skid_rptr <= ~skid_rptr;
+        skid_rptr <= skid_second;
       end
-      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-      snd_ready  <= init_done & ~head_blocked & (skid_count_next < 2'd2)
-                  & (pend_count_next < (PEND_BITS+1)'(PEND_DEPTH));
+      skid_count  <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+      snd_ready_q <= init_done & ~head_blocked & (skid_count_next < 2'(SKID_DEPTH))
+                   & (pend_count_next < (PEND_BITS+1)'(PEND_DEPTH));
     end
   end
 

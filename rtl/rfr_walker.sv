@@ -205,4 +205,17 @@ module rfr_walker
     end
   end
 
+  // HOP TIMING
+  // A request granted in the first cycle after its register was loaded returns on the sixth edge
+  // and not before. The check is written from the return end, with the request five samples back.
+  // A bank that refuses the read answers on that edge too, with return_retry in place of the frame.
+  property hop_six_edges;
+    @(posedge clk) disable iff (!rst_n)
+      $past(request_valid, 5) && ~$past(request_valid, 6) && $past(grant, 5)
+        |-> return_valid && ~$past(return_valid, 1) && ~$past(return_valid, 2)
+            && ~$past(return_valid, 3) && ~$past(return_valid, 4);
+  endproperty
+
+  assert property (hop_six_edges);
+
 endmodule
