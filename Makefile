@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth xcheck check-vt eqcheck eqcheck-synth early check-floorplan check-flow-logs signoff ci clean
+.PHONY: FORCE synth xcheck check-vt eqcheck eqcheck-synth early check-floorplan check-flow-logs signoff ci clean power-sources
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which is rewritten only when
@@ -91,3 +91,9 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/signoff
+
+# POWER FEED POINTS
+# The committed copy is regenerated from the power grid whenever it moves.
+power-sources: $(BUILD_DIR)/floorplan.def
+	{ echo "# Generated from the power grid by flow/lib/pdn.tcl through 'make power-sources'; do not edit."; \
+	  cat $(BUILD_DIR)/power_sources.toml; } > signoff/$(TOP).power.toml

@@ -1,4 +1,4 @@
-include = "signoff/violane_rfr.limits.toml"
+include = ["signoff/violane_rfr.limits.toml", "signoff/violane_rfr.power.toml"]
 design = "design.json"
 
 [files]
@@ -72,7 +72,7 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
 
 # POWER
-# The slice is fed at points on M9 on a 50 um grid for each rail. The points
-# are added once the floorplan fixes the outline and the M9 straps.
+# Feed points on M9, 50 um apart for each rail, come from the power grid
+# script in an included file.
 [power]
 mode = "func"

@@ -1,0 +1,104 @@
+source [file dirname [info script]]/read.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/reports.tcl
+
+read_stage floorplan
+
+proc is_register {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# Registers wired to a macro pin, straight or through one inverter or buffer, each with the pins it touches.
+proc macro_registers {} {
+  set found [dict create]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+        continue
+      }
+      set nets [list $net]
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst ne $macro && [is_buffer $inst]} {
+          set pin [expr {[$other getIoType] eq "INPUT" ? "Y" : "A"}]
+          set far [[$inst findITerm $pin] getNet]
+          if {$far ne "NULL" && [llength [$far getITerms]] <= 4} {
+            lappend nets $far
+          }
+        }
+      }
+      foreach hop $nets {
+        foreach other [$hop getITerms] {
+          set inst [$other getInst]
+          if {$inst ne $macro && [is_register $inst]} {
+            dict lappend found $inst $iterm
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc place_macro_registers {} {
+  set halo [um $::macro_halo]
+  set moved 0
+  dict for {inst iterms} [macro_registers] {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set macro [[$iterm getInst] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$px - [$macro xMin] < [$macro xMax] - $px} {
+        set px [expr {[$macro xMin] - $halo - [[$inst getMaster] getWidth]}]
+      } else {
+        set px [expr {[$macro xMax] + $halo}]
+      }
+      incr sx $px
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $inst setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+    incr moved
+  }
+  puts "place: $moved registers moved beside macro pins"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# MACRO REGISTERS
+# Address, write data and read data registers go beside the macro pins they serve, in the channel
+# the pins face. The hop budget counts on them there, and wire length alone pulls the read data
+# registers towards the crossbar.
+place_macro_registers
+
+# SCAN CHAINS
+# Stitched by location once every flop has its place.
+scan_stitch
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# GATES
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_constrained place
+
+save_stage place
+estimate_parasitics -placement
+report_timing_summary place
+report_congestion place

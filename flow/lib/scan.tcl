@@ -1,0 +1,426 @@
+proc scan_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(DFF[HL]QNx[0-9])_ASAP7_75t_(\w+)$} $name -> kind vt]} {
+    return ""
+  }
+  set index [lsearch -exact $::scan_twins $kind]
+  if {$index < 0 || $index % 2} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster [lindex $::scan_twins [expr {$index + 1}]]_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# SWAP
+# The scan twin has two more pins, so each flop is rebuilt under its own name with D, CLK and QN
+# on their nets and its fence kept. SI and SE stay open until the chains are stitched.
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set name [$master getName]
+    if {[string match ICG* $name] || [string match SDF* $name]} {
+      continue
+    }
+    set twin [scan_twin $master]
+    if {$twin eq ""} {
+      lappend plain "[$inst getName] ($name)"
+      continue
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set inst_name [$inst getName]
+    set group [$inst getGroup]
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $inst_name]
+    foreach {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped"
+  if {[llength $plain]} {
+    error "scan: [llength $plain] flops have no scan twin: [lrange $plain 0 9]"
+  }
+}
+
+# CLOCK OF A FLOP
+# Walks back from the clock pin through buffers, inverters and clock gates to a port.
+# With gates 0 a flop behind a clock gate has no root.
+proc clock_root {inst {gates 1}} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {!$gates && [string match ICG* [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$cell findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$cell findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A buffer or inverter: input A, output Y and the two supplies.
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getMTermCount] == 4 && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_of_bterm {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Orders the flops of one band as a loop: east along its lower half and back west along its upper
+# half, column by column, so both ends of the chain lie at the west edge by the scan pins.
+proc loop_order {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list $inst {*}[inst_center $inst]]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set column [um 2.16]
+  set ordered {}
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] direction {1 -1} {
+    set columns [dict create]
+    foreach item $part {
+      dict lappend columns [expr {[lindex $item 1] / $column}] $item
+    }
+    set keys [lsort -integer [dict keys $columns]]
+    if {$direction < 0} {
+      set keys [lreverse $keys]
+    }
+    set upward 1
+    foreach key $keys {
+      set items [lsort -integer -index 2 [dict get $columns $key]]
+      if {!$upward} {
+        set items [lreverse $items]
+      }
+      foreach item $items {
+        lappend ordered [lindex $item 0]
+      }
+      set upward [expr {!$upward}]
+    }
+  }
+  return $ordered
+}
+
+proc split_by_y {flops count} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list $inst [lindex [inst_center $inst] 1]]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set total [llength $keyed]
+  set bands {}
+  for {set i 0} {$i < $count} {incr i} {
+    set band {}
+    foreach item [lrange $keyed [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]] {
+      lappend band [lindex $item 0]
+    }
+    lappend bands $band
+  }
+  return $bands
+}
+
+proc never_last {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $::scan_never_last {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain must not end on the first stage of a synchronizer, so such a flop trades places with
+# the nearest earlier one that may end it.
+proc move_off_end {chain} {
+  set last [lindex $chain end]
+  if {![never_last $last]} {
+    return $chain
+  }
+  for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+    set other [lindex $chain $i]
+    if {![never_last $other]} {
+      set chain [lreplace $chain $i $i $last]
+      return [lreplace $chain end end $other]
+    }
+  }
+  error "scan: no flop can end the chain of [$last getName]"
+}
+
+proc buffer_at {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The netlist ties each scan output low. The tie cell goes once nothing else reads its net.
+proc connect_scan_out {port net} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    set readers 0
+    set ties {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr readers
+      } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      }
+    }
+    if {$readers == 0 && [llength [$old getBTerms]] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+# STITCH
+proc scan_stitch {} {
+  set block [ord::get_db_block]
+  set by_clock [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict lappend by_clock [clock_root $inst] $inst
+  }
+  foreach clock [dict keys $by_clock] {
+    puts "scan: [llength [dict get $by_clock $clock]] flops on clock '$clock'"
+  }
+  if {[lsort [dict keys $by_clock]] ne {clk pclk}} {
+    error "scan: flops on clocks other than clk and pclk: [dict keys $by_clock]"
+  }
+
+  set chains [split_by_y [dict get $by_clock clk] $::scan_clk_chains]
+  lappend chains {*}[split_by_y [dict get $by_clock pclk] $::scan_pclk_chains]
+
+  set enable [net_of_bterm $::scan_en_port]
+  set index 0
+  foreach strip $chains {
+    set chain [move_off_end [loop_order $strip]]
+    set previous [net_of_bterm "scan_in\[$index\]"]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+    connect_scan_out "scan_out\[$index\]" $previous
+
+    # scan enable: one trunk buffer per chain, one leaf buffer per group of neighbours
+    set trunk_net [odb::dbNet_create $block "scan_en_chain$index"]
+    set sx 0
+    set sy 0
+    set group 0
+    for {set first 0} {$first < [llength $chain]} {incr first $::scan_en_group} {
+      set members [lrange $chain $first [expr {$first + $::scan_en_group - 1}]]
+      set gx 0
+      set gy 0
+      foreach inst $members {
+        lassign [inst_center $inst] x y
+        incr gx $x
+        incr gy $y
+      }
+      set gx [expr {$gx / [llength $members]}]
+      set gy [expr {$gy / [llength $members]}]
+      set leaf_net [odb::dbNet_create $block "scan_en_chain${index}_$group"]
+      set leaf [buffer_at $::scan_en_leaf "scan_en_leaf${index}_$group" $gx $gy]
+      [$leaf findITerm A] connect $trunk_net
+      [$leaf findITerm Y] connect $leaf_net
+      foreach inst $members {
+        [$inst findITerm SE] connect $leaf_net
+      }
+      incr sx $gx
+      incr sy $gy
+      incr group
+    }
+    set trunk [buffer_at $::scan_en_trunk "scan_en_trunk$index" [expr {$sx / $group}] [expr {$sy / $group}]]
+    [$trunk findITerm A] connect $enable
+    [$trunk findITerm Y] connect $trunk_net
+    puts "scan: chain $index holds [llength $chain] flops, [$previous getName] drives scan_out\[$index\]"
+    incr index
+  }
+}
+
+# REORDER
+# Once the tree stands, the flops of each chain are regrouped by their clock leaf, so most links
+# join flops on one leaf net and see no clock skew. Links across leaves are what miss hold.
+# The first and last flop of a chain keep their places, and so do the scan ports.
+proc next_in_chain {net} {
+  set pending [list $net]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_flops {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  while {1} {
+    set found [next_in_chain $net]
+    if {[llength $found] != 1} {
+      break
+    }
+    lappend chain [lindex $found 0]
+    set net [[[lindex $found 0] findITerm QN] getNet]
+  }
+  return $chain
+}
+
+proc remove_dead_buffers {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set readers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$readers || $driver eq "" || ![is_buffer $driver]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend nets $input
+    }
+  }
+  return $removed
+}
+
+proc scan_reorder {} {
+  set chains [expr {$::scan_clk_chains + $::scan_pclk_chains}]
+  set removed 0
+  for {set index 0} {$index < $chains} {incr index} {
+    set chain [chain_flops $index]
+    if {[llength $chain] < 3} {
+      continue
+    }
+    set leaves [dict create]
+    foreach inst [lrange $chain 1 end-1] {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [list [lindex $chain 0]]
+    foreach members [dict values $leaves] {
+      lappend order {*}$members
+    }
+    lappend order [lindex $chain end]
+
+    set old {}
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set si [[lindex $order $i] findITerm SI]
+      lappend old [$si getNet]
+      $si disconnect
+      $si connect [output_net [lindex $order [expr {$i - 1}]] QN]
+    }
+    incr removed [remove_dead_buffers $old]
+    puts "scan: chain $index regrouped on [dict size $leaves] clock leaves"
+  }
+  puts "scan: $removed buffers left without loads were removed"
+}
+
+# One line per chain, scan input first, for the shift simulation.
+proc write_chains {file} {
+  set handle [open $file w]
+  for {set index 0} {$index < $::scan_clk_chains + $::scan_pclk_chains} {incr index} {
+    set names {}
+    foreach inst [chain_flops $index] {
+      lappend names [string map {\\ {}} [$inst getName]]
+    }
+    puts $handle "scan_in\[$index\] [join $names] scan_out\[$index\]"
+  }
+  close $handle
+}
