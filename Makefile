@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth xcheck check-vt eqcheck eqcheck-synth early check-floorplan check-flow-logs signoff ci clean power-sources
+.PHONY: FORCE synth xcheck check-vt equiv equiv-synth early check-floorplan check-flow-logs signoff ci clean power-sources
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which is rewritten only when
@@ -40,7 +40,7 @@ include tools/tools.mk
 -include model/model.mk
 
 PLACED_DEF ?= $(BUILD_DIR)/place.def
-PLACED_NETLIST ?= $(BUILD)/eqcheck/place.v
+PLACED_NETLIST ?= $(BUILD)/equiv/place.v
 FINAL_DEF ?= $(BUILD_DIR)/final.def
 FINAL_GDS ?= $(BUILD_DIR)/final.gds
 FLOW_LOGS ?= $(wildcard $(BUILD_DIR)/logs/floorplan.log $(BUILD_DIR)/logs/place.log $(BUILD_DIR)/reports/*)
@@ -90,7 +90,7 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff
 
 # POWER FEED POINTS
 # The committed copy is regenerated from the power grid whenever it moves.
