@@ -135,7 +135,7 @@ wire delay: (1111 - 30) / 1.05 = 1030 ps. The macros have a typical view only (2
      - request mux and grant for up to nine requesters
      - about 300 ps (est.)
    * - 1 to 2
-     - about 135 um of buffered wire to the farthest bank
+     - up to 153 um of buffered wire to an outer bank
      - about 250 ps (est.)
    * - 2 to 3
      - register to macro pins, 55 ps setup
@@ -144,14 +144,16 @@ wire delay: (1111 - 30) / 1.05 = 1030 ps. The macros have a typical view only (2
      - 240 ps clock to output, short wire to the data register
      - about 300 ps (est.)
    * - 4 to 5
-     - about 135 um back and a 128-bit 8:1 select
+     - up to 153 um back and a 128-bit 8:1 select
      - about 650 ps (est.)
    * - 5 to 6
      - walker select and link extraction
      - about 300 ps (est.)
 
 Segment 4 to 5 is the tightest. We keep the return station at the geometric centre of the eight bank
-channels, so no bank is farther than about 135 um.
+channels. The plan expected about 135 um to the farthest bank; the placed trial netlist gives 153 um to
+the outer banks and 105 um to the inner ones, and the segment still meets its budget (measured per walker
+and bank on the routed database, see runs/).
 
 Rates
 -----
@@ -249,8 +251,10 @@ enables are held low and the clock gates are open.
 Floorplan
 ---------
 
-We size the core from about 8,000 um2 of cells (est., to be replaced by the trial netlist's figure) and
-15,449 um2 of macros at 52% utilization:
+We size the core from the trial netlist's 13,492 um2 of standard cells, counted with flops as scan flops
+(run r02 in runs/), and 15,449 um2 of macros at 52% utilization. The plan's first estimate was 8,000 um2
+of cells, which gave 242.1 x 186.2 um. The outline is computed by the floorplan script from the netlist
+and fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -269,22 +273,22 @@ We size the core from about 8,000 um2 of cells (est., to be replaced by the tria
      - 2,809 um2
      - 2 x 16.72 x 84.0
    * - Core area
-     - 45,095 um2
-     - (8,000 + 15,449) / 0.52
+     - 55,030 um2
+     - (13,492 + 15,449) / 0.52, taps included in the flow's figure
    * - Core outline
-     - 242.1 x 186.2 um
-     - 1.3:1, width to height
+     - 267.46 x 205.74 um
+     - 1.3:1, width to height, on the placement grid
 
 Placement:
 
 * Four bank pairs run along the north edge and four along the south. In each pair the left macro is
   mirrored, so both pin edges face a channel of 10 um that holds the bank's registers, arbiter and hold
-  buffers. A pair is 2 x 16.72 + 10 = 43.4 um wide. Four pairs with 2 um between them take 179.8 um, which
-  leaves a column of about 31 um on the west and on the east.
+  buffers. A pair is 2 x 16.72 + 10 = 43.4 um wide. Four pairs with 2 um between them take 179.6 um, which
+  leaves a column of about 44 um on the west and on the east.
 * A strip of about 4 um inside the north and the south edge holds the through-bus stations. The central
-  band between the bank rows is then 186.2 - 2 x 42 - 2 x 4 - 2 x 2 = 90 um tall.
-* The crossbar stations and the walkers sit at the middle of the central band. The farthest bank channel
-  is about 65 um across and 68 um up from there, about 135 um Manhattan.
+  band between the bank rows is then 205.7 - 2 x 42 - 2 x 4 - 2 x 2 = 109.7 um tall.
+* The crossbar stations and the walkers sit at the middle of the central band. On the placed trial
+  netlist the outer bank channels are 153 um Manhattan from there and the inner ones 105 um.
 * The packet map (2 x 2 macros, 84 um tall) and ``rfr_events`` sit at the west end of the band, near the
   loss and ack pins. The stream table (two 84 um macros side by side), dedup, merge and the requeue queue
   sit at the east end, near the requeue pins.
