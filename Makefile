@@ -38,6 +38,7 @@ include tools/tools.mk
 # LAYOUT AND MODELS
 -include flow/flow.mk
 -include model/model.mk
+-include flow/measure.mk
 
 PLACED_DEF ?= $(BUILD_DIR)/place.def
 PLACED_NETLIST ?= $(BUILD)/equiv/place.v

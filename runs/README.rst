@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off that decided something.
+Timing figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
+and at the fast corner (FF) for hold, in ps, from the flow's own reports
+unless the row says sign-off. Area is the standard-cell area in um2 without
+fill, taps and macros (15,449 um2 of macros come on top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - f70a637
+     - synthesis
+     - +30 (est.)
+     - 0
+     -
+     -
+     -
+     - 11,473
+     - r01_trial_synthesis.rst
+   * - r02
+     - 309cb7f
+     - routed, trial netlist
+     - +11.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 14,842
+     - r02_first_layout.rst
+   * - r03
+     - 13a2133
+     - routed
+     - +28.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 14,933
+     - r03_routed.rst
