@@ -368,9 +368,12 @@ module violane_rfr_tb;
 
   // PORT MONITOR
   longint rq_count        = 0;
+  localparam int WINDOW_CYCLES = 4000;
+
   longint rq_window_start = -1;
-  longint rq_window_count = 0;     // over the 4000-cycle loss window
-  longint rq_early_count  = 0;     // over its first 1000 cycles
+  longint rq_window_count = 0;     // over the measured window
+  longint rq_early_start  = -1;
+  longint rq_early_count  = 0;     // over the first 1000 cycles of losses
   longint rq_last_edge    = -1;
   bit [NUM_SLOTS-1:0] killed_slot = '0;
 
@@ -426,8 +429,8 @@ module violane_rfr_tb;
     if (rq_valid === 1'b1 && rq_ready === 1'b1) begin
       rq_count++;
       rq_last_edge = cycle;
-      if (rq_window_start >= 0 && cycle >= rq_window_start && cycle < rq_window_start + 4000) rq_window_count++;
-      if (rq_window_start >= 0 && cycle >= rq_window_start && cycle < rq_window_start + 1000) rq_early_count++;
+      if (rq_window_start >= 0 && cycle >= rq_window_start && cycle < rq_window_start + WINDOW_CYCLES) rq_window_count++;
+      if (rq_early_start >= 0 && cycle >= rq_early_start && cycle < rq_early_start + 1000) rq_early_count++;
       if (core_live && (reset_fall < 0 || cycle >= reset_fall + 3)) begin
         string why;
         why = model.requeue(desc_t'(rq_data));
@@ -747,6 +750,20 @@ module violane_rfr_tb;
     model.write(handle, longint'(row.ack_off), longint'(row.fc_value));
   endtask
 
+  task automatic read_reg(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    apb_read(address, value, error);
+    if (error) fail($sformatf("read of 0x%03h ended in error", address));
+  endtask
+
+  // Contiguous STREAM frames from offset 0
+  function automatic rfr_packet stream_packet(int slot, int handle, int count, int length);
+    rfr_packet p;
+    p = make_packet(slot, 0, STYLE_PLAIN);
+    for (int i = 0; i < count; i++) p.frames.push_back(stream_frame(handle, longint'(i * length), length, 0));
+    return p;
+  endfunction
+
   // TRAFFIC
   bit traffic_on = 1'b0;
 
@@ -771,6 +788,16 @@ module violane_rfr_tb;
   endtask
 
   // WORKLOAD
+  // The workload's rates are read as lower bounds: at least one send beat in 4 cycles and at least one ack
+  // in 16. A pool of 2,048 descriptors cannot hold a 4,000-cycle loss window, so the builder sends as fast
+  // as snd_ready allows and every packet that is not acked is lost soon after it is sent.
+  localparam int FILL_DESCRIPTORS = 1600;
+  localparam int WARMUP_CYCLES    = 1000;
+  localparam int PROBE_CYCLES     = 1500;
+  localparam int ACK_SPACING      = 16;
+  localparam int ACKED_AHEAD      = 4;   // acked packets sent ahead of their ack
+  localparam int SEND_AHEAD       = 8;   // beats queued at the send driver
+
   longint ack_delay_max = 0;
 
   // Retire of an acked slot shows as the send port taking a held beat of that slot's next packet.
@@ -792,79 +819,129 @@ module violane_rfr_tb;
     if (cycle - accepted > ack_delay_max) ack_delay_max = cycle - accepted;
   endtask
 
+  // A slot whose walk still has frames to requeue would hold the next packet in the skid buffer.
+  function automatic int take_walked_slot();
+    int slot;
+    for (int n = 0; n < 16; n++) begin
+      slot = take_slot();
+      if (slot < 0 || model.oldest(10'(slot)) == null) return slot;
+    end
+    return -1;
+  endfunction
+
+  // WINDOW COUNTS
+  bit     window_on      = 1'b0;
+  longint window_beats   = 0;
+  longint window_acks    = 0;
+  longint window_starved = 0;  // cycles with no loss waiting at the port
+  longint window_stalled = 0;  // cycles with a send beat refused
+  bit     probing        = 1'b0;
+  bit     workload_done  = 1'b0;
+
+  always @(posedge clk) begin
+    if (window_on) begin
+      if (snd_valid === 1'b1 && snd_ready === 1'b1) window_beats++;
+      if (snd_valid === 1'b1 && snd_ready !== 1'b1) window_stalled++;
+      if (ack_valid === 1'b1 && ack_ready === 1'b1) window_acks++;
+      if (loss_valid !== 1'b1) window_starved++;
+    end
+  end
+
   task automatic test_workload();
-    rfr_packet lost[$];
+    rfr_packet fill[$];
     rfr_packet acked[$];
     rfr_packet p;
-    int        lost_descriptors;
-    int        acked_descriptors;
+    int        slot;
+    int        descriptors;
     int        acks_sent;
-    longint    window;
-    bit        lose_next;
+    int        backlog_start;
+    int        backlog_end;
+    longint    losses_start;
+    longint    next_ack;
 
     expect_write(REG_WALKER_ENABLE, MASK_RESET, 0, "WALKER_ENABLE");
     rq_mode = RQ_ALWAYS;
+    snd_gap = 1;
 
     // fill
-    snd_gap = 1;
-    lost_descriptors = 0;
-    acked_descriptors = 0;
-    while (lost_descriptors < 1450) begin
+    descriptors = 0;
+    while (descriptors < FILL_DESCRIPTORS) begin
       p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
       queue_packet(p, ACT_NONE, 0);
-      lost.push_back(p);
-      lost_descriptors += p.frames.size();
+      fill.push_back(p);
+      descriptors += p.frames.size();
     end
-    while (acked_descriptors < 350) begin
+    while (acked.size() < ACKED_AHEAD) begin
       p = make_packet(take_slot(), pick(1, 8), STYLE_ACKED);
       queue_packet(p, ACT_NONE, 0);
       acked.push_back(p);
-      acked_descriptors += p.frames.size();
     end
     wait_sent(10000, "workload fill");
     wait_cycles(50);
 
-    // loss window
-    window = cycle + 1;
-    rq_window_start = window;
-    foreach (lost[i]) queue_loss(lost[i].slot, lost[i].gen, window);
-    snd_gap   = 4;
+    // steady state
+    // The window opens once every loss of the fill has been taken, so that new sends alone supply it.
+    losses_start   = cycle + 1;
+    rq_early_start = losses_start;
+    foreach (fill[i]) queue_loss(fill[i].slot, fill[i].gen, losses_start);
+    next_ack  = losses_start;
     acks_sent = 0;
-    lose_next = 1;
     fork
-      while (cycle < window + 4000) begin
-        if (acked.size() > 0 && model.current[acked[0].slot] == acked[0]) begin
-          rfr_packet done;
-          done = acked.pop_front();
-          if ((acks_sent + 1) % 4 == 0) slot_kept[done.slot] = 1;
-          queue_ack(done.slot, done.gen, cycle + 1);
-          while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
-          acks_sent++;
-          if (acks_sent % 4 == 0) begin
-            automatic int     probe = done.slot;
-            automatic longint taken = ack_edge[done.slot];
-            fork
-              ack_probe(probe, taken);
-            join_none
-          end
-          wait_cycles(15);
-        end else begin
-          wait_cycles(1);
-        end
-      end
-      while (cycle < window + 4000) begin
-        if (snd_beats.size() < 4) begin
-          if (lose_next) begin
-            p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
-            queue_packet(p, ACT_LOSE, 0);
-          end else begin
-            p = make_packet(take_slot(), pick(1, 8), STYLE_ACKED);
+      // builder
+      while (!workload_done) begin
+        if (snd_beats.size() < SEND_AHEAD) begin
+          slot = take_walked_slot();
+          if (slot >= 0 && acked.size() < ACKED_AHEAD) begin
+            p = make_packet(slot, pick(1, 8), STYLE_ACKED);
             queue_packet(p, ACT_NONE, 0);
             acked.push_back(p);
+          end else if (slot >= 0) begin
+            p = make_packet(slot, pick(1, 8), STYLE_LOST);
+            queue_packet(p, ACT_LOSE, pick(0, 8));
           end
-          lose_next = !lose_next;
         end
         wait_cycles(1);
+      end
+
+      // acks of other packets
+      while (!workload_done) begin
+        if (cycle + 1 >= next_ack && acked.size() > 0 && model.current[acked[0].slot] == acked[0]) begin
+          automatic rfr_packet done = acked.pop_front();
+          automatic bit        probe = probing && acks_sent % 4 == 3;
+          if (probe) slot_kept[done.slot] = 1;
+          queue_ack(done.slot, done.gen, cycle + 1);
+          acks_sent++;
+          next_ack = cycle + 1 + ACK_SPACING;
+          if (probe) begin
+            while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
+            fork
+              ack_probe(done.slot, ack_edge[done.slot]);
+            join_none
+          end
+        end
+        wait_cycles(1);
+      end
+
+      // measured window, then ack delay probes in the same traffic
+      begin
+        automatic rfr_packet last = fill[fill.size() - 1];
+        while (cycle + 1 < losses_start + WARMUP_CYCLES || loss_edge[last.slot] < losses_start) begin
+          @(negedge clk);
+          if (cycle > losses_start + 20000) begin
+            fail("losses of the workload fill never all taken");
+            break;
+          end
+        end
+        rq_window_start = cycle + 1;
+        window_on       = 1'b1;
+        backlog_start   = loss_queue.size();
+        while (cycle + 1 < rq_window_start + WINDOW_CYCLES) @(negedge clk);
+        window_on   = 1'b0;
+        backlog_end = loss_queue.size();
+        probing     = 1'b1;
+        wait_cycles(PROBE_CYCLES);
+        probing       = 1'b0;
+        workload_done = 1'b1;
       end
     join
     wait_cycles(10);
@@ -874,10 +951,17 @@ module violane_rfr_tb;
     end
     drain(30000, "workload");
     wait_cycles(100);
-    $display("walk window: %0d frames requeued in 4000 cycles from cycle %0d, %0d in the first 1000",
-             rq_window_count, window, rq_early_count);
-    $display("FIGURE walks_per_kcycle %0d", rq_window_count / 4);
+    $display("workload: losses from cycle %0d, window of %0d cycles from cycle %0d", losses_start, WINDOW_CYCLES,
+             rq_window_start);
+    $display("workload: %0d frames requeued, %0d send beats, %0d acks, %0d cycles of refused beats in the window",
+             rq_window_count, window_beats, window_acks, window_stalled);
+    $display("workload: %0d packets waiting at the loss port at the window start and %0d at its end, %0d cycles with none",
+             backlog_start, backlog_end, window_starved);
+    $display("FIGURE walks_per_kcycle %0d", rq_window_count * 1000 / WINDOW_CYCLES);
     $display("FIGURE walks_per_kcycle_backlogged %0d", rq_early_count);
+    $display("FIGURE send_beats_per_kcycle_workload %0d", window_beats * 1000 / WINDOW_CYCLES);
+    $display("FIGURE acks_per_kcycle_workload %0d", window_acks * 1000 / WINDOW_CYCLES);
+    $display("FIGURE loss_port_idle_cycles %0d", window_starved);
     $display("FIGURE ack_delay_max %0d", ack_delay_max);
     $display("FIGURE ack_wait_max %0d", ack_wait_max);
   endtask
@@ -1003,6 +1087,7 @@ module violane_rfr_tb;
 
   // R4, R5: ACKS
   task automatic test_acks();
+    stab_row_t row;
     rfr_packet batch[$];
     rfr_packet lost[$];
     rfr_packet p;
@@ -1012,8 +1097,20 @@ module violane_rfr_tb;
     longint    first;
 
     // back-to-back acks of four-frame packets
+    // Every range starts at its row's offset, so the rows end at base + longest length in any order of
+    // the advances. The bases set every offset bit in one row or another.
+    for (int h = 1; h <= 16; h++) begin
+      row.spare    = '0;
+      row.fc_value = '0;
+      row.ack_off  = ((h % 2) ? 62'h1555_5555_5555_5000 : 62'h2AAA_AAAA_AAAA_A000) + 62'(h) * 62'h10000;
+      stab_write(h, row);
+    end
     for (int i = 0; i < 200; i++) begin
-      p = make_packet(take_slot(), 4, STYLE_ACKED);
+      p = make_packet(take_slot(), 0, STYLE_PLAIN);
+      for (int j = 0; j < 4; j++) begin
+        automatic int handle = 1 + (4 * i + j) % 16;
+        p.frames.push_back(stream_frame(handle, longint'(model.high.ack_off[handle]), pick(1, 3000), 0));
+      end
       batch.push_back(p);
       queue_packet(p, ACT_NONE, 0);
     end
@@ -1029,6 +1126,8 @@ module violane_rfr_tb;
     $display("FIGURE reclaim_descriptors_per_kcycle %0d", 800 * 1000 / (cycle - first));
     $display("FIGURE ack_wait_max_back_to_back %0d", ack_wait_max);
     drain(10000, "reclaim");
+    settle();
+    for (int h = 1; h <= 16; h++) expect_row(h);
 
     // acks at the loss rate, some of them landing on walks
     batch.delete();
@@ -1106,7 +1205,10 @@ module violane_rfr_tb;
     desc_t     d;
     rfr_packet p;
     rfr_packet flows[$];
+    rfr_packet closers[$];
     stab_row_t row;
+    logic [31:0] reclaimed_before;
+    longint    first_edge;
 
     // FIN and clipping at, below and above the offset
     ack_frame(40, 0, 1000);
@@ -1177,24 +1279,117 @@ module violane_rfr_tb;
     lose_frames(frames);
     expect_row(44);
 
-    // full side table, retry buffer and a forgotten range
-    for (int h = 46; h <= 56; h++) ack_frame(h, 100, 100);
+    // SIDE TABLE DEADLOCK
+    // Eight ranges above their gaps fill the side table, two more fill the retry buffer and one more is
+    // forgotten. The gap-closing acks then arrive back to back and must all complete.
+    $display("case side_table_deadlock");
+    for (int h = 46; h <= 55; h++) ack_frame(h, 100, 100);
     settle();
-    expect_count(REG_SIDE_TABLE_FULL, model.high.forgotten, model.high.forgotten, "SIDE_TABLE_FULL");
-    ack_frame(46, 0, 100);
-    ack_frame(54, 0, 100);
-    ack_frame(55, 0, 100);
-    ack_frame(56, 0, 100);
+    expect_count(REG_SIDE_TABLE_FULL, 0, 0, "SIDE_TABLE_FULL with the retry buffer full");
+    ack_frame(56, 100, 100);
     settle();
+    if (model.high.forgotten != 1) fail($sformatf("side_table_deadlock: the model forgot %0d ranges", model.high.forgotten));
+    expect_count(REG_SIDE_TABLE_FULL, 1, 1, "SIDE_TABLE_FULL after one range too many");
+    closers.delete();
+    for (int h = 46; h <= 56; h++) begin
+      p = single(stream_frame(h, 0, 100, 0));
+      queue_packet(p, ACT_NONE, 0);
+      closers.push_back(p);
+    end
+    wait_sent(2000, "gap-closing sends");
+    wait_cycles(20);
+    read_reg(REG_LIST_RECLAIMED, reclaimed_before);
+    first_edge = cycle + 1;
+    foreach (closers[i]) queue_ack(closers[i].slot, closers[i].gen, first_edge);
+    while (ack_queue.size() > 0 || ack_valid === 1'b1) begin
+      @(negedge clk);
+      if (cycle - first_edge > 2000) begin
+        fail($sformatf("side_table_deadlock: %0d gap-closing acks not taken in 2000 cycles", ack_queue.size()));
+        break;
+      end
+    end
+    $display("side_table_deadlock: %0d gap-closing acks taken in %0d cycles", closers.size(), cycle - first_edge);
+    first_edge = cycle;
+    while (ack_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - first_edge > 200) begin
+        fail("side_table_deadlock: ack_ready low 200 cycles after the last gap-closing ack");
+        break;
+      end
+    end
+    settle();
+    expect_count(REG_LIST_RECLAIMED, reclaimed_before + 11, reclaimed_before + 11, "LIST_RECLAIMED after the gap-closing acks");
+    expect_count(REG_SIDE_TABLE_FULL, 1, 1, "SIDE_TABLE_FULL after the gap-closing acks");
+    for (int h = 46; h <= 56; h++) expect_row(h);
     frames.delete();
     frames.push_back(stream_frame(46, 0, 300, 0));
-    frames.push_back(stream_frame(54, 0, 300, 0));
     frames.push_back(stream_frame(55, 0, 300, 0));
     frames.push_back(stream_frame(56, 0, 300, 0));
     lose_frames(frames);
-    for (int h = 47; h <= 53; h++) ack_frame(h, 0, 100);
+
+    // STAB BACK TO BACK
+    // Parallel reclaim jobs advance rows 80 and 81 (one in each macro) in adjacent cycles and out of order,
+    // while a walk looks up the same rows. Rows 82 and 83 get flow-control records on every beat of one
+    // packet. At most four ranges of a row wait at once, so the side table never fills.
+    $display("case stab_back_to_back");
+    closers.delete();
+    for (int i = 0; i < 8; i++) begin
+      p = make_packet(take_slot(), 0, STYLE_PLAIN);
+      p.frames.push_back(stream_frame(80, 100 * i, 100, 0));
+      p.frames.push_back(stream_frame(81, 100 * (7 - i), 100, 0));
+      queue_packet(p, ACT_NONE, 0);
+      closers.push_back(p);
+    end
+    p = make_packet(take_slot(), 0, STYLE_PLAIN);
+    for (int i = 0; i < 8; i++) p.frames.push_back(stream_frame(80 + i % 2, 100 * i, 100, i == 7));
+    queue_packet(p, ACT_NONE, 0);
+    wait_sent(2000, "back-to-back sends");
+    wait_cycles(20);
+    first_edge = cycle + 1;
+    foreach (closers[i]) queue_ack(closers[i].slot, closers[i].gen, first_edge);
+    queue_loss(p.slot, p.gen, first_edge + 4);
+    drain(5000, "back-to-back advances");
     settle();
-    for (int h = 46; h <= 56; h++) expect_row(h);
+    expect_row(80);
+    expect_row(81);
+    expect_count(REG_SIDE_TABLE_FULL, model.high.forgotten, model.high.forgotten, "SIDE_TABLE_FULL after back-to-back advances");
+    frames.delete();
+    frames.push_back(stream_frame(80, 700, 200, 0));
+    frames.push_back(stream_frame(80, 750, 50, 0));
+    frames.push_back(stream_frame(81, 799, 2, 1));
+    frames.push_back(stream_frame(80, 800, 10, 0));
+    lose_frames(frames);
+    p = make_packet(take_slot(), 0, STYLE_PLAIN);
+    p.frames.push_back(flow_frame(82, TYPE_MAX_STREAM_DATA, 10));
+    p.frames.push_back(flow_frame(82, TYPE_MAX_STREAM_DATA, 30));
+    p.frames.push_back(flow_frame(83, TYPE_MAX_DATA, 500));
+    p.frames.push_back(flow_frame(82, TYPE_MAX_STREAM_DATA, 20));
+    p.frames.push_back(flow_frame(83, TYPE_MAX_DATA, 400));
+    p.frames.push_back(flow_frame(83, TYPE_MAX_DATA, 600));
+    p.frames.push_back(flow_frame(82, TYPE_MAX_STREAM_DATA, 70));
+    p.frames.push_back(flow_frame(82, TYPE_MAX_STREAM_DATA, 60));
+    send_and_wait(p, ACT_NONE, 0);
+    settle();
+    expect_row(82);
+    expect_row(83);
+    frames.delete();
+    frames.push_back(flow_frame(82, TYPE_MAX_STREAM_DATA, 69));
+    frames.push_back(flow_frame(82, TYPE_MAX_STREAM_DATA, 70));
+    frames.push_back(flow_frame(83, TYPE_MAX_DATA, 599));
+    frames.push_back(flow_frame(83, TYPE_MAX_DATA, 601));
+    lose_frames(frames);
+
+    // open of a row whose range waits in the retry buffer
+    for (int h = 84; h <= 93; h++) ack_frame(h, 100, 100);
+    settle();
+    stab_command(3, 93);
+    model.open(93);
+    ack_frame(84, 0, 100);
+    ack_frame(93, 0, 100);
+    for (int h = 85; h <= 92; h++) ack_frame(h, 0, 100);
+    settle();
+    for (int h = 84; h <= 93; h++) expect_row(h);
+    expect_count(REG_SIDE_TABLE_FULL, model.high.forgotten, model.high.forgotten, "SIDE_TABLE_FULL after an open of a retried row");
 
     // handle reuse: open clears the row, its side range and flow-control value
     ack_frame(60, 0, 500);
@@ -1249,24 +1444,64 @@ module violane_rfr_tb;
   endtask
 
   // C1, C3: SLOT REUSE
-  task automatic release_race(int dropped_last, bit with_ack, longint delay, output longint span);
-    rfr_packet target;
-    target = make_packet(take_slot(), 3, STYLE_PLAIN);
+  int release_walk  = 0;
+  int release_stale = 0;
+
+  // With an ack, exactly one of two outcomes is allowed: the ack found the walk (offsets advanced, not
+  // stale) or the release was decided first (stale, offsets kept). The list is freed once either way.
+  task automatic release_race(int dropped_last, bit with_ack, longint delay, int handle, output longint span);
+    rfr_packet   target;
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    logic [31:0] reclaimed_before;
+    logic [31:0] reclaimed_after;
+    stab_row_t   row;
+    longint      full;
+    target = stream_packet(take_slot(), handle, 3, 100);
     if (dropped_last) target.frames[2] = stream_frame(63, 0, 0, 0);
+    full = dropped_last ? 200 : 300;
     send_and_wait(target, ACT_NONE, 0);
     wait_cycles(20);
+    if (with_ack) begin
+      read_reg(REG_EVENT_STALE, stale_before);
+      read_reg(REG_LIST_RECLAIMED, reclaimed_before);
+    end
     rq_slot_edge[target.slot] = -1;
     lose_packet(target);
     if (with_ack) queue_ack(target.slot, target.gen, cycle + 1 + delay);
     drain(3000, "ack at release", 40);
     span = rq_slot_edge[target.slot] - loss_edge[target.slot];
+    if (!with_ack) return;
+
+    settle();
+    read_reg(REG_EVENT_STALE, stale_after);
+    read_reg(REG_LIST_RECLAIMED, reclaimed_after);
+    stab_read(handle, row);
+    if (reclaimed_after - reclaimed_before != 1) begin
+      fail($sformatf("release_then_ack: LIST_RECLAIMED moved by %0d for one list, ack %0d cycles after the loss",
+                     reclaimed_after - reclaimed_before, ack_edge[target.slot] - loss_edge[target.slot]));
+    end
+    if (stale_after == stale_before && longint'(row.ack_off) == full) begin
+      release_walk++;
+    end else if (stale_after == stale_before + 1 && row.ack_off == 0) begin
+      release_stale++;
+    end else begin
+      fail($sformatf("release_then_ack: ack %0d cycles after the loss left EVENT_STALE +%0d and ack_off %0d of %0d",
+                     ack_edge[target.slot] - loss_edge[target.slot], stale_after - stale_before, row.ack_off, full));
+    end
   endtask
 
   task automatic test_slots();
-    rfr_packet first;
-    rfr_packet second;
-    rfr_packet third;
-    int        slot;
+    rfr_packet   first;
+    rfr_packet   second;
+    rfr_packet   third;
+    rfr_packet   p;
+    int          slot;
+    int          handle;
+    longint      previous;
+    logic [31:0] walks_before;
+    logic [31:0] stale_before;
+    logic [31:0] reclaimed_before;
 
     // ack of a packet whose last beat is still in the skid buffer
     for (int i = 0; i < 20; i++) begin
@@ -1307,15 +1542,104 @@ module violane_rfr_tb;
       drain(3000, "slot after kept events");
     end
 
-    // C1: acks around the release of lists with and without a dropped last frame
+    // KEPT LOSS THEN ACK
+    // Both events are taken while the packet waits unrecorded behind its slot's walk. The ack must win,
+    // so no walk starts and the offsets advance.
+    $display("case kept_loss_then_ack");
+    slot  = take_slot();
+    first = make_packet(slot, 6, STYLE_PLAIN);
+    send_and_wait(first, ACT_NONE, 0);
+    rq_mode = RQ_NEVER;
+    lose_packet(first);
+    wait_cycles(100);
+    read_reg(REG_WALK_STARTED, walks_before);
+    second = stream_packet(slot, 141, 1, 100);
+    queue_packet(second, ACT_NONE, 0);
+    while (model.current[slot] != second) @(negedge clk);
+    queue_loss(slot, second.gen, cycle + 1);
+    queue_ack(slot, second.gen, cycle + 2);
+    wait_cycles(60);
+    if (snd_ready === 1'b1) fail("kept_loss_then_ack: send port ready before the slot retired");
+    rq_mode = RQ_ALWAYS;
+    drain(3000, "kept loss then ack");
+    settle();
+    expect_count(REG_WALK_STARTED, walks_before, walks_before, "WALK_STARTED after a kept loss and ack");
+    expect_row(141);
+    third = make_packet(slot, 3, STYLE_PLAIN);
+    send_and_wait(third, ACT_LOSE, 0);
+    drain(3000, "slot after a kept loss and ack");
+
+    // LOSS IN SKID HANG
+    // Every walker holds a list and one more is staged when a loss is kept with a packet in the skid
+    // buffer. Its record must wait for a walker and then walk the packet.
+    $display("case loss_in_skid_hang");
+    rq_mode = RQ_NEVER;
+    for (int i = 0; i < WALKERS; i++) begin
+      p = make_packet(take_slot(), 8, STYLE_LOST);
+      queue_packet(p, ACT_LOSE, 0);
+    end
+    slot  = take_slot();
+    first = make_packet(slot, 4, STYLE_PLAIN);
+    queue_packet(first, ACT_LOSE, 0);
+    wait_sent(2000, "loss in skid");
+    wait_cycles(100);
+    second = make_packet(slot, 1, STYLE_PLAIN);
+    queue_packet(second, ACT_NONE, 0);
+    while (model.current[slot] != second) @(negedge clk);
+    queue_loss(slot, second.gen, cycle + 1);
+    p = make_packet(take_slot(), 2, STYLE_LOST);
+    queue_packet(p, ACT_LOSE, 0);
+    wait_cycles(200);
+    if (snd_ready === 1'b1) fail("loss_in_skid_hang: send port ready before the slot retired");
+    rq_mode = RQ_ALWAYS;
+    drain(5000, "loss in skid");
+    third = make_packet(slot, 3, STYLE_PLAIN);
+    send_and_wait(third, ACT_LOSE, 0);
+    drain(3000, "slot after a loss in the skid buffer");
+
+    // ACK WHILE STAGED
+    // With every walker off the lost list stays staged. The ack must remove it, so enabling the walkers
+    // later sends nothing.
+    $display("case ack_while_staged");
+    expect_write(REG_WALKER_ENABLE, 32'h0, 1'b0, "WALKER_ENABLE");
+    first = stream_packet(take_slot(), 140, 4, 100);
+    send_and_wait(first, ACT_NONE, 0);
+    wait_cycles(20);
+    read_reg(REG_WALK_STARTED, walks_before);
+    read_reg(REG_EVENT_STALE, stale_before);
+    read_reg(REG_LIST_RECLAIMED, reclaimed_before);
+    previous = rq_count;
+    lose_packet(first);
+    wait_cycles(50);
+    ack_packet(first);
+    wait_cycles(50);
+    expect_write(REG_WALKER_ENABLE, MASK_RESET, 1'b0, "WALKER_ENABLE");
+    drain(3000, "ack while staged");
+    settle();
+    if (rq_count != previous) fail($sformatf("ack_while_staged: %0d frames requeued after the ack", rq_count - previous));
+    expect_count(REG_WALK_STARTED, walks_before, walks_before, "WALK_STARTED after an ack while staged");
+    expect_count(REG_EVENT_STALE, stale_before, stale_before, "EVENT_STALE after an ack while staged");
+    expect_count(REG_LIST_RECLAIMED, reclaimed_before + 1, reclaimed_before + 1, "LIST_RECLAIMED after an ack while staged");
+    expect_row(140);
+    third = make_packet(first.slot, 3, STYLE_PLAIN);
+    send_and_wait(third, ACT_LOSE, 0);
+    drain(3000, "slot after an ack while staged");
+
+    // RELEASE THEN ACK
+    // Acks around the release of lists with and without a dropped last frame, each on its own row.
+    $display("case release_then_ack");
+    handle = 150;
     for (int dropped_last = 0; dropped_last < 2; dropped_last++) begin
       longint span;
       longint ignored;
-      release_race(dropped_last, 0, 0, span);
+      release_race(dropped_last, 0, 0, handle, span);
       for (int offset = -5; offset <= 12; offset++) begin
-        release_race(dropped_last, 1, span + offset, ignored);
+        handle++;
+        release_race(dropped_last, 1, span + offset, handle, ignored);
       end
     end
+    $display("release_then_ack: %0d acks found the walk, %0d found the release decided", release_walk, release_stale);
+    if (release_walk == 0 || release_stale == 0) fail("release_then_ack: the acks did not reach both sides of the release");
     pool_whole("pool whole after slot reuse");
   endtask
 
