@@ -78,7 +78,7 @@ check-vt: $(VT_INPUT)
 # SIGN-OFF
 # The project's own checks run even when the command fails, so that one run
 # lists every miss.
-SIGNOFF_SCRIPTS ?= xcheck check-floorplan check-vt
+SIGNOFF_SCRIPTS ?= xcheck check-floorplan check-vt scan-shift measure
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	rm -f $(BUILD)/signoff.misses
