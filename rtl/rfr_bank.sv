@@ -3,7 +3,8 @@ module rfr_bank
   import rfr_pkg::*;
 #(
   parameter int BANK        = 0,
-  parameter int NUM_WALKERS = 7
+  parameter int NUM_WALKERS = 7,
+  parameter int WRITE_DEPTH = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -29,11 +30,11 @@ module rfr_bank
   input  logic                   pop,
 
   // SEND WRITES AND RECLAIM ACCESSES
-  input  logic                   write_valid,       // head of the write queue, for this bank
+  input  logic                   write_valid,         // oldest queued write for this bank
   input  logic [7:0]             write_index,
   input  desc_t                  write_desc,
-  input  logic                   write_next_valid,  // second entry, for this bank
-  input  logic [7:0]             write_next_index,
+  input  logic [WRITE_DEPTH-1:0] write_queued,        // queue entries for this bank, head included
+  input  logic [WRITE_DEPTH-1:0][7:0] write_queued_index,
   output logic                   write_issue,
   input  logic                   rcl_valid,
   input  rcl_req_t               rcl,
@@ -166,8 +167,15 @@ module rfr_bank
   logic rcl_first;   // a splice wins the next tie with a send write
   logic prefetch_go;
 
+  // A reclaim read of a descriptor whose send write is still queued waits for its next time slot.
+  logic [WRITE_DEPTH-1:0] fetch_match;
+
+  for (genvar e = 0; e < WRITE_DEPTH; e++) begin : g_fetch_hazard
+    assign fetch_match[e] = write_queued[e] && write_queued_index[e] == rcl_entry[0].index;
+  end
+
   assign rcl_go      = rcl_entry_valid[0]
-                    && (rcl_entry[0].op == RCL_SPLICE ? head_known : slot_count == BANK_ID);
+                    && (rcl_entry[0].op == RCL_SPLICE ? head_known : slot_count == BANK_ID && fetch_match == '0);
   assign prefetch_go = head_known && list_count != '0 && prefetch_count != 4'(PREFETCH_DEPTH);
 
   // A prefetch chained straight off the macro output goes ahead of writes while the queue runs low.
@@ -177,9 +185,14 @@ module rfr_bank
 
   assign prefetch_chain = prefetch_out && list_count != '0 && prefetch_count < 4'd2;
 
+  logic [WRITE_DEPTH-1:0] write_match;
+
+  for (genvar e = 0; e < WRITE_DEPTH; e++) begin : g_hazard
+    assign write_match[e] = write_queued[e] && write_queued_index[e] == station_index;
+  end
+
   assign walk_slot   = station_valid && !reserve_delayed;
-  assign walk_hazard = (write_valid && write_index == station_index)
-                    || (write_next_valid && write_next_index == station_index);
+  assign walk_hazard = write_match != '0;
   assign walk_retry  = walk_slot && walk_hazard;
 
   always_comb begin
@@ -231,7 +244,7 @@ module rfr_bank
                            && (rcl_head_op_next == RCL_SPLICE || slot_count + 3'd2 == BANK_ID);
   assign rcl_read_next_slot = rcl_head_valid_next && rcl_head_op_next == RCL_READ
                            && slot_count + 3'd3 == BANK_ID;
-  assign other_want         = (write_valid && !write_issue) || write_next_valid
+  assign other_want         = (write_queued != '0 && !(write_issue && $onehot(write_queued)))
                            || (list_count != '0 && prefetch_count < 4'd4);
 
   always_ff @(posedge clk) begin

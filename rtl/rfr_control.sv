@@ -94,6 +94,8 @@ module rfr_control
   logic                        rec_valid;
   logic [9:0]                  rec_slot;
   pmap_entry_t                 rec_entry;
+  logic                        rec_memo_ack;
+  logic                        rec_memo_loss;
   logic                        rec_ready;
   logic                        rec_done;
   logic                        memo_head_ack;
@@ -139,6 +141,8 @@ module rfr_control
     .rec_valid      (rec_valid),
     .rec_slot       (rec_slot),
     .rec_entry      (rec_entry),
+    .rec_memo_ack   (rec_memo_ack),
+    .rec_memo_loss  (rec_memo_loss),
     .rec_ready      (rec_ready),
     .rec_done       (rec_done),
     .memo_head_ack  (memo_head_ack),
@@ -218,6 +222,8 @@ module rfr_control
     .rec_valid      (rec_valid),
     .rec_slot       (rec_slot),
     .rec_entry      (rec_entry),
+    .rec_memo_ack   (rec_memo_ack),
+    .rec_memo_loss  (rec_memo_loss),
     .rec_ready      (rec_ready),
     .rec_done       (rec_done),
     .memo_head_ack  (memo_head_ack),

@@ -36,6 +36,8 @@ module rfr_events
   input  logic                        rec_valid,
   input  logic [9:0]                  rec_slot,
   input  pmap_entry_t                 rec_entry,
+  input  logic                        rec_memo_ack,   // remembered events of the offered record
+  input  logic                        rec_memo_loss,
   output logic                        rec_ready,
   output logic                        rec_done,
   input  logic                        memo_head_ack,
@@ -83,6 +85,8 @@ module rfr_events
   typedef struct packed {
     logic        valid;
     event_kind_t kind;
+    logic        job_claim;
+    logic        stage_claim;
     logic [9:0]  slot;
     logic [3:0]  gen;
     logic        killed;
@@ -212,19 +216,29 @@ module rfr_events
   logic                 job_room;
   logic                 stage_room;
 
-  function automatic logic needs_job(logic valid, event_kind_t kind);
-    return valid & (kind == EV_ACK || kind == EV_RELEASE || kind == EV_RECORD);
-  endfunction
-
-  function automatic logic needs_stage(logic valid, event_kind_t kind);
-    return valid & (kind == EV_LOSS || kind == EV_RECORD);
-  endfunction
-
-  assign job_claims   = {1'b0, jobs_used} + {{JOB_BITS{1'b0}}, needs_job(p1.valid, p1.kind)} + {{JOB_BITS{1'b0}}, needs_job(p2.valid, p2.kind)};
-  assign stage_claims = {1'b0, stage_count} + {{(STAGE_BITS+1){1'b0}}, needs_stage(p1.valid, p1.kind)}
-                      + {{(STAGE_BITS+1){1'b0}}, needs_stage(p2.valid, p2.kind)};
+  assign job_claims   = {1'b0, jobs_used} + {{JOB_BITS{1'b0}}, p1.job_claim} + {{JOB_BITS{1'b0}}, p2.job_claim};
+  assign stage_claims = {1'b0, stage_count} + {{(STAGE_BITS+1){1'b0}}, p1.stage_claim}
+                      + {{(STAGE_BITS+1){1'b0}}, p2.stage_claim};
   assign job_room     = (job_claims + {{JOB_BITS{1'b0}}, ack_ready}) < (JOB_BITS+1)'(JOB_SLOTS);
   assign stage_room   = stage_claims < (STAGE_BITS+2)'(STAGE_DEPTH);
+
+  // RECORD CLAIMS
+  // A record claims a job or a staged list only when its packet can end in RECLAIM or WALK. Besides
+  // the events already remembered, only a loss or ack ahead of it in the pipeline can still be
+  // remembered with it before its decision, so those two stages are compared as well.
+  logic rec_at_p1;
+  logic rec_at_p2;
+  logic rec_ahead_ack;
+  logic rec_ahead_loss;
+  logic rec_job;
+  logic rec_stage;
+
+  assign rec_at_p1      = p1.valid & (p1.slot == rec_slot) & (p1.gen == rec_entry.gen);
+  assign rec_at_p2      = p2.valid & (p2.slot == rec_slot) & (p2.gen == rec_entry.gen);
+  assign rec_ahead_ack  = (rec_at_p1 & (p1.kind == EV_ACK)) | (rec_at_p2 & (p2.kind == EV_ACK));
+  assign rec_ahead_loss = (rec_at_p1 & (p1.kind == EV_LOSS)) | (rec_at_p2 & (p2.kind == EV_LOSS));
+  assign rec_job        = rec_memo_ack | rec_ahead_ack;
+  assign rec_stage      = rec_memo_loss | rec_ahead_loss;
 
   // EVENT SELECTION
   logic   sel_ack;
@@ -237,7 +251,7 @@ module rfr_events
   // release (the ack wins), so a release killed there is never offered.
   assign sel_ack  = ack_held;
   assign sel_rel  = ~ack_held & rel_head_live & job_room;
-  assign sel_rec  = ~ack_held & ~sel_rel & rec_valid & job_room & stage_room;
+  assign sel_rec  = ~ack_held & ~sel_rel & rec_valid & (job_room | ~rec_job) & (stage_room | ~rec_stage);
   assign sel_loss = ~ack_held & ~sel_rel & ~sel_rec & (loss_count != 2'd0) & stage_room;
 
   assign rec_ready = sel_rec;
@@ -245,9 +259,11 @@ module rfr_events
   assign loss_pop  = sel_loss;
 
   always_comb begin
-    p0        = '0;
-    p0.valid  = sel_ack | sel_rel | sel_rec | sel_loss;
-    p0.entry  = rec_entry;
+    p0             = '0;
+    p0.valid       = sel_ack | sel_rel | sel_rec | sel_loss;
+    p0.job_claim   = sel_ack | sel_rel | (sel_rec & rec_job);
+    p0.stage_claim = sel_loss | (sel_rec & rec_stage);
+    p0.entry       = rec_entry;
     if (sel_ack) begin
       p0.kind = EV_ACK;
       p0.slot = ack_slot;
@@ -460,7 +476,7 @@ module rfr_events
 
   assign ack_ready = ack_ready_q & rst_n;
 
-  assign ack_claims = job_claims + {{JOB_BITS{1'b0}}, needs_job(p0.valid, p0.kind)} + {{JOB_BITS{1'b0}}, ack_accept};
+  assign ack_claims = job_claims + {{JOB_BITS{1'b0}}, p0.job_claim} + {{JOB_BITS{1'b0}}, ack_accept};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

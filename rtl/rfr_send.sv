@@ -39,6 +39,8 @@ module rfr_send
   output logic                           rec_valid,
   output logic [9:0]                     rec_slot,
   output pmap_entry_t                    rec_entry,
+  output logic                           rec_memo_ack,
+  output logic                           rec_memo_loss,
   input  logic                           rec_ready,
   input  logic                           rec_done,
   output logic                           memo_head_ack,
@@ -109,12 +111,14 @@ module rfr_send
   logic [PEND_DEPTH-1:0][3:0]  pend_gen;
   logic [PEND_BITS-1:0]        pend_wptr;
   logic [PEND_BITS-1:0]        pend_rptr;
+  logic [PEND_BITS-1:0]        offer_ptr;   // packet of the record offered to the decision stage
   logic [PEND_BITS-1:0]        start_ptr;
   logic [PEND_BITS:0]          pend_count;
   logic                        pend_push;
   logic [PEND_DEPTH-1:0]       memo_match;
   logic [PEND_DEPTH-1:0]       started_match;
   logic                        take_first;
+  logic                        rec_pop;
 
   assign pend_push = skid_push & snd_data.first;
 
@@ -126,6 +130,8 @@ module rfr_send
   assign memo_hit       = |memo_match;
   assign memo_head_ack  = pend_ack[pend_rptr];
   assign memo_head_loss = pend_loss[pend_rptr];
+  assign rec_memo_ack   = pend_ack[offer_ptr];
+  assign rec_memo_loss  = pend_loss[offer_ptr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,6 +143,7 @@ module rfr_send
       pend_gen     <= '0;
       pend_wptr    <= '0;
       pend_rptr    <= '0;
+      offer_ptr    <= '0;
       start_ptr    <= '0;
       pend_count   <= '0;
     end else begin
@@ -157,6 +164,9 @@ module rfr_send
       if (rec_done) begin
         pend_valid[pend_rptr] <= 1'b0;
         pend_rptr             <= pend_rptr + 1'b1;
+      end
+      if (rec_pop) begin
+        offer_ptr <= offer_ptr + 1'b1;
       end
       if (pend_push) begin
         pend_valid[pend_wptr]   <= 1'b1;
@@ -345,28 +355,30 @@ module rfr_send
   end
 
   // RECORD QUEUE
-  // Two entries, so one-frame packets can finish every cycle. The newest record waits (rec_wait)
-  // until the bank has taken its last descriptor write, so no walk can read the list before it. An
-  // older entry is always past that point, because a finish needs the write register free.
-  logic [9:0]  rec_slot_q  [2];
-  pmap_entry_t rec_entry_q [2];
-  logic        rec_wptr;
-  logic        rec_rptr;
-  logic [1:0]  rec_count;
-  logic        rec_pop;
+  // Four entries, so one-frame packets keep finishing while the decision stage is taken by other
+  // events for a few cycles. The newest record waits (rec_wait) until the bank has taken its last
+  // descriptor write, so no walk can read the list before it. An older entry is always past that
+  // point, because a finish needs the write register free.
+  localparam int REC_DEPTH = 4;
 
-  assign rec_valid = (rec_count == 2'd2) | ((rec_count == 2'd1) & ~rec_wait);
+  logic [9:0]  rec_slot_q  [REC_DEPTH];
+  pmap_entry_t rec_entry_q [REC_DEPTH];
+  logic [1:0]  rec_wptr;
+  logic [1:0]  rec_rptr;
+  logic [2:0]  rec_count;
+
+  assign rec_valid = (rec_count >= 3'd2) | ((rec_count == 3'd1) & ~rec_wait);
   assign rec_slot  = rec_slot_q[rec_rptr];
   assign rec_entry = rec_entry_q[rec_rptr];
   assign rec_pop   = rec_valid & rec_ready;
-  assign rec_free  = (rec_count != 2'd2) | rec_pop;
+  assign rec_free  = (rec_count != 3'(REC_DEPTH)) | rec_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_wait    <= 1'b0;
-      rec_wptr    <= 1'b0;
-      rec_rptr    <= 1'b0;
-      rec_count   <= 2'd0;
+      rec_wptr    <= 2'd0;
+      rec_rptr    <= 2'd0;
+      rec_count   <= 3'd0;
       rec_slot_q  <= '{default: '0};
       rec_entry_q <= '{default: '0};
     end else begin
@@ -378,12 +390,12 @@ module rfr_send
         rec_entry_q[rec_wptr].count <= cur_count;
         rec_entry_q[rec_wptr].tail  <= prev_index;
         rec_entry_q[rec_wptr].head  <= {cur_bank, head_index};
-        rec_wptr                    <= ~rec_wptr;
+        rec_wptr                    <= rec_wptr + 2'd1;
       end
       if (rec_pop) begin
-        rec_rptr <= ~rec_rptr;
+        rec_rptr <= rec_rptr + 2'd1;
       end
-      rec_count <= rec_count + {1'b0, finish} - {1'b0, rec_pop};
+      rec_count <= rec_count + 3'(finish) - 3'(rec_pop);
     end
   end
 

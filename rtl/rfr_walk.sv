@@ -75,63 +75,96 @@ module rfr_walk
   logic [NUM_BANKS-1:0]                  bank_rcl_ready;
 
   // SEND WRITE QUEUE
-  // One queue serves all banks. The send unit writes one packet, and thus one bank, at a time, and
-  // a head waiting for its bank rarely holds up a write to another.
-  logic [1:0]  write_valid;
-  bank_write_t write_head;
-  bank_write_t write_tail;
-  logic        write_push;
-  logic        write_issue;
-  logic [1:0]  write_load;
-  logic [1:0]  write_gclk;
+  // One queue serves all banks. Each bank issues its oldest entry, so several banks can drain in
+  // one cycle and the tail of one packet never holds up the next packet in another bank. Writes to
+  // one bank keep their order.
+  localparam int WRITE_DEPTH = 4;
 
-  assign bwr_ready   = !write_valid[1];
+  bank_write_t [WRITE_DEPTH-1:0]                  write_entry;
+  logic [WRITE_DEPTH-1:0]                         write_live;
+  logic [WRITE_DEPTH-1:0][WRITE_DEPTH-1:0]        write_older;  // [i][j]: entry i queued before entry j
+  logic [WRITE_DEPTH-1:0]                         write_alloc;
+  logic [WRITE_DEPTH-1:0]                         write_gclk;
+  logic                                           write_push;
+  logic [NUM_BANKS-1:0][WRITE_DEPTH-1:0]          write_first;
+  logic [WRITE_DEPTH-1:0]                         write_done;
+
+  assign bwr_ready   = write_live != '1;
   assign write_push  = bwr_valid && bwr_ready;
-  assign write_issue = bank_write_issue != '0;
+  assign write_alloc = ~write_live & (write_live + 1'b1);
 
-  // The gates open on every push and while the tail waits, so their enables do not wait for the
-  // bank arbiters, which only steer the data.
-  assign write_load[0] = write_push || write_valid[1];
-  assign write_load[1] = write_push && write_valid[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= '0;
-    end else begin
-      if (write_issue) begin
-        write_valid[0] <= write_valid[1] || write_push;
-        write_valid[1] <= 1'b0;
-      end else if (write_push) begin
-        write_valid[0] <= 1'b1;
-        write_valid[1] <= write_valid[0];
+  always_comb begin
+    write_done = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (bank_write_issue[b]) begin
+        write_done = write_done | write_first[b];
       end
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_write_gate
+  for (genvar e = 0; e < WRITE_DEPTH; e++) begin : g_write
+    bank_write_t entry;
+
     rfr_clock_gate u_gate (
       .clk     (clk),
-      .en      (write_load[entry]),
+      .en      (write_push && write_alloc[e]),
       .test_en (scan_en),
-      .gclk    (write_gclk[entry])
+      .gclk    (write_gclk[e])
     );
-  end
 
-  always_ff @(posedge write_gclk[0]) begin
-    if (write_issue && write_valid[1]) begin
-      write_head <= write_tail;
-    end else if (write_issue || !write_valid[0]) begin
-      write_head <= bwr;
+    always_ff @(posedge write_gclk[e]) begin
+      entry <= bwr;
     end
+
+    assign write_entry[e] = entry;
   end
 
-  always_ff @(posedge write_gclk[1]) begin
-    write_tail <= bwr;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_live  <= '0;
+      write_older <= '0;
+    end else begin
+      write_live <= (write_live & ~write_done) | (write_push ? write_alloc : '0);
+      if (write_push) begin
+        for (int i = 0; i < WRITE_DEPTH; i++) begin
+          for (int j = 0; j < WRITE_DEPTH; j++) begin
+            if (write_alloc[j]) begin
+              write_older[i][j] <= i != j;
+            end else if (write_alloc[i]) begin
+              write_older[i][j] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
   end
 
   // BANKS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    rfr_bank #(.BANK(b), .NUM_WALKERS(NUM_WALKERS)) u_bank (
+    logic [WRITE_DEPTH-1:0]      queued;
+    logic [WRITE_DEPTH-1:0][7:0] queued_index;
+    bank_write_t                 oldest;
+
+    for (genvar e = 0; e < WRITE_DEPTH; e++) begin : g_queued
+      logic [WRITE_DEPTH-1:0] ahead;
+
+      for (genvar j = 0; j < WRITE_DEPTH; j++) begin : g_ahead
+        assign ahead[j] = queued[j] && write_older[j][e];
+      end
+
+      assign queued[e]         = write_live[e] && write_entry[e].bank == 3'(b);
+      assign queued_index[e]   = write_entry[e].index;
+      assign write_first[b][e] = queued[e] && ahead == '0;
+    end
+
+    always_comb begin
+      oldest = '0;
+      for (int e = 0; e < WRITE_DEPTH; e++) begin
+        oldest = oldest | (write_first[b][e] ? write_entry[e] : '0);
+      end
+    end
+
+    rfr_bank #(.BANK(b), .NUM_WALKERS(NUM_WALKERS), .WRITE_DEPTH(WRITE_DEPTH)) u_bank (
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
@@ -148,11 +181,11 @@ module rfr_walk
       .free_index       (free_index[b]),
       .free_count       (free_count[b]),
       .pop              (pop_valid && pop_bank == 3'(b)),
-      .write_valid      (write_valid[0] && write_head.bank == 3'(b)),
-      .write_index      (write_head.index),
-      .write_desc       (write_head.desc),
-      .write_next_valid (write_valid[1] && write_tail.bank == 3'(b)),
-      .write_next_index (write_tail.index),
+      .write_valid      (queued != '0),
+      .write_index      (oldest.index),
+      .write_desc       (oldest.desc),
+      .write_queued     (queued),
+      .write_queued_index (queued_index),
       .write_issue      (bank_write_issue[b]),
       .rcl_valid        (rcl_valid && rcl.bank == 3'(b)),
       .rcl              (rcl),
