@@ -239,12 +239,14 @@ module rfr_bank
   logic rcl_want;
   logic rcl_read_next_slot;
   logic other_want;
+  logic write_single;                                   // exactly one queued write for this bank
 
   assign rcl_want           = rcl_head_valid_next
                            && (rcl_head_op_next == RCL_SPLICE || slot_count + 3'd2 == BANK_ID);
   assign rcl_read_next_slot = rcl_head_valid_next && rcl_head_op_next == RCL_READ
                            && slot_count + 3'd3 == BANK_ID;
-  assign other_want         = (write_queued != '0 && !(write_issue && $onehot(write_queued)))
+  assign write_single       = write_queued != '0 && (write_queued & (write_queued - 1'b1)) == '0;
+  assign other_want         = (write_queued != '0 && !(write_issue && write_single))
                            || (list_count != '0 && prefetch_count < 4'd4);
 
   always_ff @(posedge clk) begin
