@@ -22,7 +22,7 @@ are run by ``make model``.
      - serious
      - Every walk ends with a release that splices the list and retires the slot, with no list read and
        no offset advance. A later ack is stale.
-     - ``loss_no_ack`` (more than 2,048 descriptors lost, no acks, free counts checked at the end)
+     - ``pool`` (more than 2,048 descriptors lost, no acks, free counts checked at the end)
    * - R2
      - Loss (37,5) is staged while all walkers are busy, then ack (37,5) is accepted. The kill missed the
        staged list, reclaim freed the list, the index was reused, and a walker later read it and requeued
@@ -30,46 +30,47 @@ are run by ``make model``.
      - serious
      - One decision stage for every event, slot states in flops, kill to every place a frame or a list
        can be, splice only when no walker, staged list or read holds the list.
-     - ``ack_race`` (ack on every cycle from the loss to the last requeue), bench assertions on killed
-       frames and reads after reuse, ``model/lifecycle.m``
+     - ``ackrace`` (ack on every cycle from the loss to the last requeue), ``slots``
+       (``ack_while_staged``), ``random``, bench assertions on killed frames and reads after reuse,
+       ``model/lifecycle.m``
    * - R3
      - Losses of consecutive slots all fell in packet map macro 0, so one-frame bursts walked at 500 per
        kcycle.
      - serious
      - Macro = slot[1:0], row = slot[9:2], one macro read per event.
-     - ``one_frame_loss`` (walk rate reported)
+     - ``rates`` (one-frame packets lost in send order, walk rate reported)
    * - R4
      - At one LOOKUP a cycle, ACK_ADVANCE and FC_RECORD found no free cycle, and a concurrent ack stream
        cut the walk to 833 per kcycle.
      - serious
      - LOOKUP has priority, the other operations queue for free cycles and the other macro and hold off
        the ack and send ports when full.
-     - ``workload`` (walks_per_kcycle, longest ack delay), ``ack_load`` (acks at the loss rate, no
-       deadlock)
+     - ``workload`` (walks_per_kcycle, longest ack delay), ``acks`` (acks at the loss rate, no
+       deadlock), ``dedup`` (``stab_back_to_back``, ``open_drops_waiting_advance``)
    * - R5
      - Reclaim walked one acknowledged list at a time, so descriptors came back at 167 per kcycle.
      - serious
      - Reclaim keeps at least six lists in flight.
-     - ``reclaim_rate``
+     - ``acks`` (back-to-back acks with reclaim_descriptors_per_kcycle, ``parallel_acks_under_load``)
    * - R6
      - A 32-frame packet needs a pop read and a write per beat on one bank, so the send port carried 0.53
        beats a cycle.
      - moderate
      - Prefetch queue of at least eight free indices per bank. Rates for longer packets are stated.
-     - ``send_rate`` (8 and 32-frame packets)
+     - ``rates`` (8 and 32-frame packets)
    * - R7
      - Stream 9 loses [0,1000), then [1000,3000) is acknowledged first. The offset stopped at 1000 for
        good and dedup stopped trimming that stream.
      - serious
      - Side table of eight acknowledged ranges above a row's offset, folded in when the offset reaches
        them.
-     - ``out_of_order_ack``, ``side_table_full``
+     - ``dedup`` (acknowledged ranges out of order, ``side_table_deadlock``)
    * - R8
      - A lost STREAM frame with FIN at offset 0 and length 0 ended at the offset and was dropped, so the
        stream's end was never resent.
      - serious
      - A FIN frame is never dropped, only clipped, and keeps FIN at length 0.
-     - ``fin_dedup``
+     - ``dedup`` (FIN and clipping at, below and above the offset)
    * - R9
      - An APB write during init was later cleared, a short core reset could pass unseen by pclk, and the
        walker mask changed with an APB reset alone.
@@ -82,7 +83,7 @@ are run by ``make model``.
      - A core reset held ``dma_s_valid`` low and dropped DMA beats, which have no ready.
      - moderate
      - The through-bus stations take no reset.
-     - ``thru_reset``
+     - ``resets`` (through-bus beats checked across every reset), ``random``
    * - R11
      - Eight walkers to approach 50,000 cells read as logic added to reach a size.
      - minor
@@ -95,33 +96,34 @@ are run by ``make model``.
      - serious
      - The release passes the decision stage (WALK to RECLAIM) before any splice, so a later ack finds
        RECLAIM and starts no job.
-     - ``release_ack``, ``model/lifecycle.m``
+     - ``slots`` (``release_then_ack``), ``model/lifecycle.m``
    * - C2
      - A stream handle is reused and the new stream inherits the old acknowledged offset, so its first
        frames are dropped.
      - serious
      - OPEN clears the row, its side table ranges and its waiting advances. Software opens a handle
        after the old stream's packets are retired.
-     - ``handle_reuse``
+     - ``dedup`` (handle reuse, ``open_drops_waiting_advance``)
    * - C3
      - An ack for a packet still in the send skid buffer was stale and discarded, the packet was then
        recorded as LIVE, and the slot was never freed, so the send port hung at its reuse.
      - serious
      - A loss or ack matching an accepted, unrecorded packet is kept and applied at record.
-     - ``ack_in_skid``, ``model/lifecycle.m``
+     - ``slots`` (ack in the skid buffer, ``kept_loss_then_ack``, ``loss_in_skid_hang``),
+       ``model/lifecycle.m``
    * - C4
      - A STREAM frame sent at offset 0 (OFF = 0) was clipped to start above 0 and kept OFF = 0, so the
        receiver read the data at offset 0 and corrupted the stream.
      - serious
      - Dedup sets OFF whenever it moves the start.
-     - ``clip_off_bit``
+     - ``dedup`` (FIN and clipping at, below and above the offset)
    * - C5
      - The walk's release retired the slot while its last frames were still queued, and an ack that
        killed those frames found the slot retired, so the offsets were never advanced.
      - moderate
      - The release is raised only when the last frame leaves the requeue port, or its drop reaches the
        queue head in list order.
-     - ``kill_after_release``, ``model/lifecycle.m``
+     - ``dedup`` (an ack that kills queued frames after the walker let go), ``model/lifecycle.m``
    * - C6
      - A range that found the side table full was forgotten, so the offset stopped below the gap and
        dedup stopped trimming that stream for good.
@@ -129,7 +131,8 @@ are run by ``make model``.
      - Partly fixed. A range that finds the table full waits in a retry buffer of two. A range that finds
        both full is still forgotten and counted, because holding off the advance channel instead can
        deadlock (see below). Open until a larger table is costed.
-     - ``side_table_full``, ``model/stab_pipe.m``
+     - ``dedup`` (``side_table_deadlock``, open of a row whose range waits in the retry buffer),
+       ``model/stab_pipe.m``
 
 The C6 fix as first written let a full retry buffer hold ``adv_ready`` low. The stream table model found
 that this deadlocks: the advance that would fold a range and free an entry sits behind the held channel,

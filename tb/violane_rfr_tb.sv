@@ -788,9 +788,9 @@ module violane_rfr_tb;
   endtask
 
   // WORKLOAD
-  // The workload's rates are read as lower bounds: at least one send beat in 4 cycles and at least one ack
-  // in 16. A pool of 2,048 descriptors cannot hold a 4,000-cycle loss window, so the builder sends as fast
-  // as snd_ready allows and every packet that is not acked is lost soon after it is sent.
+  // The rates are lower bounds, and we run the workload at them. Exactly one ack goes out every 16 cycles,
+  // each for a packet sent only to be acked, and sends go as fast as snd_ready allows. Every other packet
+  // is lost a few cycles after it is recorded, so only packets waiting for their ack stay LIVE.
   localparam int FILL_DESCRIPTORS = 1600;
   localparam int WARMUP_CYCLES    = 1000;
   localparam int PROBE_CYCLES     = 1500;
@@ -835,6 +835,7 @@ module violane_rfr_tb;
   longint window_acks    = 0;
   longint window_starved = 0;  // cycles with no loss waiting at the port
   longint window_stalled = 0;  // cycles with a send beat refused
+  longint window_late    = 0;  // acks that missed their 16-cycle mark
   bit     probing        = 1'b0;
   bit     workload_done  = 1'b0;
 
@@ -856,6 +857,7 @@ module violane_rfr_tb;
     int        acks_sent;
     int        backlog_start;
     int        backlog_end;
+    int        live_end;
     longint    losses_start;
     longint    next_ack;
 
@@ -908,10 +910,11 @@ module violane_rfr_tb;
         if (cycle + 1 >= next_ack && acked.size() > 0 && model.current[acked[0].slot] == acked[0]) begin
           automatic rfr_packet done = acked.pop_front();
           automatic bit        probe = probing && acks_sent % 4 == 3;
+          if (window_on && cycle + 1 > next_ack) window_late++;
           if (probe) slot_kept[done.slot] = 1;
           queue_ack(done.slot, done.gen, cycle + 1);
           acks_sent++;
-          next_ack = cycle + 1 + ACK_SPACING;
+          next_ack = probing ? cycle + 1 + ACK_SPACING : next_ack + ACK_SPACING;
           if (probe) begin
             while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
             fork
@@ -938,6 +941,8 @@ module violane_rfr_tb;
         while (cycle + 1 < rq_window_start + WINDOW_CYCLES) @(negedge clk);
         window_on   = 1'b0;
         backlog_end = loss_queue.size();
+        live_end    = 0;
+        for (int s = 0; s < NUM_SLOTS; s++) live_end += int'(model.state[s] == PKT_LIVE);
         probing     = 1'b1;
         wait_cycles(PROBE_CYCLES);
         probing       = 1'b0;
@@ -960,7 +965,9 @@ module violane_rfr_tb;
     $display("FIGURE walks_per_kcycle %0d", rq_window_count * 1000 / WINDOW_CYCLES);
     $display("FIGURE walks_per_kcycle_backlogged %0d", rq_early_count);
     $display("FIGURE send_beats_per_kcycle_workload %0d", window_beats * 1000 / WINDOW_CYCLES);
+    $display("workload: %0d acks late, %0d packets LIVE at the window end", window_late, live_end);
     $display("FIGURE acks_per_kcycle_workload %0d", window_acks * 1000 / WINDOW_CYCLES);
+    $display("FIGURE live_packets_window_end %0d", live_end);
     $display("FIGURE loss_port_idle_cycles %0d", window_starved);
     $display("FIGURE ack_delay_max %0d", ack_delay_max);
     $display("FIGURE ack_wait_max %0d", ack_wait_max);
@@ -1129,6 +1136,39 @@ module violane_rfr_tb;
     settle();
     for (int h = 1; h <= 16; h++) expect_row(h);
 
+    // PARALLEL ACKS UNDER LOAD
+    // Eight-frame lists spread over every bank are acked back to back while new packets are sent and
+    // others walked, so reclaim reads meet free-list pops, send writes and walkers in each bank.
+    $display("case parallel_acks_under_load");
+    batch.delete();
+    lost.delete();
+    for (int i = 0; i < 100; i++) begin
+      p = make_packet(take_slot(), 0, STYLE_PLAIN);
+      for (int j = 0; j < 8; j++) begin
+        automatic int handle = 1 + (8 * i + j + i / 2) % 16;
+        p.frames.push_back(stream_frame(handle, longint'(model.high.ack_off[handle]), pick(1, 3000), 0));
+      end
+      batch.push_back(p);
+      queue_packet(p, ACT_NONE, 0);
+    end
+    wait_sent(10000, "parallel ack fill");
+    wait_cycles(20);
+    first = cycle + 1;
+    foreach (batch[i]) queue_ack(batch[i].slot, batch[i].gen, first);
+    for (int i = 0; i < 80; i++) begin
+      p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
+      queue_packet(p, i % 2 ? ACT_LOSE : ACT_NONE, pick(0, 8));
+      lost.push_back(p);
+    end
+    drain(20000, "parallel acks under load");
+    settle();
+    for (int h = 1; h <= 16; h++) expect_row(h);
+    foreach (lost[i]) begin
+      if (model.current[lost[i].slot] == lost[i] && model.state[lost[i].slot] == PKT_LIVE) lose_packet(lost[i]);
+    end
+    drain(10000, "parallel acks tail");
+    lost.delete();
+
     // acks at the loss rate, some of them landing on walks
     batch.delete();
     ack_wait_max = 0;
@@ -1208,6 +1248,9 @@ module violane_rfr_tb;
     rfr_packet closers[$];
     stab_row_t row;
     logic [31:0] reclaimed_before;
+    logic [31:0] reclaimed_now;
+    rfr_packet target;
+    longint    previous;
     longint    first_edge;
 
     // FIN and clipping at, below and above the offset
@@ -1390,6 +1433,42 @@ module violane_rfr_tb;
     settle();
     for (int h = 84; h <= 93; h++) expect_row(h);
     expect_count(REG_SIDE_TABLE_FULL, model.high.forgotten, model.high.forgotten, "SIDE_TABLE_FULL after an open of a retried row");
+
+    // OPEN DROPS A WAITING ADVANCE
+    // A backlog of walked STREAM frames on even rows looks up the stream table every cycle, which keeps
+    // the lane of row 94 closed. If the acked packet retires while its advance still waits in the queue,
+    // the open that follows must drop that advance.
+    $display("case open_drops_waiting_advance");
+    target = stream_packet(take_slot(), 94, 1, 100);
+    send_and_wait(target, ACT_NONE, 0);
+    wait_cycles(20);
+    flows.delete();
+    for (int i = 0; i < 100; i++) begin
+      p = make_packet(take_slot(), 0, STYLE_PLAIN);
+      for (int j = 0; j < 8; j++) p.frames.push_back(stream_frame(96 + 2 * ((i + j) % 8), 4000 + 100 * j, 100, 0));
+      queue_packet(p, ACT_NONE, 0);
+      flows.push_back(p);
+    end
+    wait_sent(5000, "lookup backlog");
+    wait_cycles(20);
+    rq_mode = RQ_NEVER;
+    foreach (flows[i]) queue_loss(flows[i].slot, flows[i].gen, cycle + 1);
+    wait_cycles(300);
+    read_reg(REG_LIST_RECLAIMED, reclaimed_before);
+    previous = rq_count;
+    rq_mode  = RQ_ALWAYS;
+    while (rq_count - previous < 8) @(negedge clk);
+    ack_packet(target);
+    first_edge = cycle;
+    reclaimed_now = reclaimed_before;
+    while (reclaimed_now == reclaimed_before && cycle - first_edge < 3000) read_reg(REG_LIST_RECLAIMED, reclaimed_now);
+    stab_command(3, 94);
+    model.open(94);
+    $display("open_drops_waiting_advance: ack taken after %0d cycles, row opened after %0d, %0d frames requeued by then",
+             ack_edge[target.slot] - first_edge, cycle - first_edge, rq_count - previous);
+    drain(10000, "open after a waiting advance");
+    settle();
+    expect_row(94);
 
     // handle reuse: open clears the row, its side range and flow-control value
     ack_frame(60, 0, 500);
