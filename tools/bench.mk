@@ -15,7 +15,7 @@ bench: bench-verilator bench-poppy
 
 # VERILATOR
 $(BENCH_DIR)/verilator/violane_rfr_tb: $(BENCH_SOURCES)
-	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module violane_rfr_tb -Mdir $(BENCH_DIR)/verilator -o violane_rfr_tb $(BENCH_SOURCES)
 
 bench-verilator: $(addprefix bench-verilator-,$(BENCH_TESTS))
