@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 -include flow/measure.mk
+-include flow/handoff.mk
 
 PLACED_DEF ?= $(BUILD_DIR)/place.def
 PLACED_NETLIST ?= $(BUILD)/equiv/place.v

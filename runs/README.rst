@@ -49,4 +49,4 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 0
      - 14,933
-     - r03_routed.rst
+     - r03_signoff_full.rst
