@@ -3,13 +3,14 @@ FLOW_DIR     ?= flow
 BUILD_DIR    ?= build/$(DESIGN)
 NETLIST      ?= $(BUILD_DIR)/synth.v
 SDC_FILE     ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
 KLAYOUT      ?= klayout
 
-export DESIGN BUILD_DIR NETLIST SDC_FILE PLATFORM_DIR THREADS
+export DESIGN BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE PLATFORM_DIR THREADS
 
-STAGES      := floorplan place cts route final eco
+STAGES      := floorplan place cts route eco final
 LIB         := $(FLOW_DIR)/lib
 BLOCK       := $(FLOW_DIR)/$(DESIGN)
 COMMON_TCL  := $(LIB)/read.tcl $(LIB)/reports.tcl $(BLOCK)/setup.tcl
@@ -41,8 +42,8 @@ $(BUILD_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILE) $(COMMON_TCL) $(LIB)/floor
 $(BUILD_DIR)/place.inputs:     $(BUILD_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/place.tcl $(LIB)/scan.tcl
 $(BUILD_DIR)/cts.inputs:       $(BUILD_DIR)/place.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl
 $(BUILD_DIR)/route.inputs:     $(BUILD_DIR)/cts.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/route.tcl $(LIB)/eco.tcl
-$(BUILD_DIR)/final.inputs:     $(BUILD_DIR)/route.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/finish.tcl
-$(BUILD_DIR)/eco.inputs:       $(BUILD_DIR)/route.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/eco.tcl $(BLOCK)/eco.tcl
+$(BUILD_DIR)/eco.inputs:       $(BUILD_DIR)/route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_TCL) $(LIB)/eco.tcl $(BLOCK)/eco.tcl
+$(BUILD_DIR)/final.inputs:     $(BUILD_DIR)/eco.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/finish.tcl
 
 # STAGES
 SCRIPT_floorplan := $(LIB)/floorplan.tcl

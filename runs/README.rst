@@ -50,3 +50,13 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 14,933
      - r03_signoff_full.rst
+   * - r04
+     - 06bf9e1
+     - routed, shift-mode ECO
+     - +37.2
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 15,506
+     - r04_closure.rst

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/read.tcl
 source $flow_dir/lib/reports.tcl
 
-read_stage route
+read_stage eco
 
 filler_placement $filler_cells
 global_connect

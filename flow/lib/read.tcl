@@ -16,8 +16,11 @@ proc read_timing_libraries {} {
 }
 
 # Derates are set again after every read of the constraints, so a stage never times without them.
-proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
+  read_sdc $sdc
   set_timing_derate -early [expr {1.0 - $::timing_derate}]
   set_timing_derate -late  [expr {1.0 + $::timing_derate}]
   foreach master $::macro_masters {
@@ -40,14 +43,14 @@ proc read_netlist {} {
   read_constraints
 }
 
-proc read_stage {name} {
+proc read_stage {name {sdc ""}} {
   read_timing_libraries
   read_db $::build_dir/$name.odb
-  if {$name in {cts route final}} {
+  if {$name in {cts route eco final}} {
     set ::clock_tree_built 1
   }
-  read_constraints
-  if {$name in {cts route final}} {
+  read_constraints $sdc
+  if {$name in {cts route eco final}} {
     set_propagated_clock [all_clocks]
   }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -247,6 +247,88 @@ proc connect_scan_out {port net} {
   $bterm connect $net
 }
 
+# Loads of the scan enable behind any buffers and inverters, each with its polarity. The buffers and
+# inverters on the way are removed, and the loads are left unconnected.
+proc enable_sinks {net inverted} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [expr {[is_buffer $inst] ? [[$inst findITerm Y] getNet] : "NULL"}]
+    if {$out eq "NULL" || [llength [$out getBTerms]]} {
+      $iterm disconnect
+      lappend sinks [list $iterm $inverted]
+      continue
+    }
+    set flip [string match INV* [[$inst getMaster] getName]]
+    lappend sinks {*}[enable_sinks $out [expr {$inverted ^ $flip}]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+  return $sinks
+}
+
+# Splits buffer inputs, each a list of pin, x and y, until every group is small and compact.
+proc split_group {items span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= $::scan_en_fanout && $dx + $dy <= $span} {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [split_group [lrange $items 0 [expr {$half - 1}]] $span] [split_group [lrange $items $half end] $span]]
+}
+
+# Buffers the leaf inputs level by level, one branch buffer at the centre of each group, up to a
+# single buffer that the root drives. The span allowed doubles at each level, or branches that
+# stand farther apart than it would never merge.
+proc enable_tree {root_net items} {
+  set block [ord::get_db_block]
+  set level 0
+  set span [um $::scan_en_span]
+  while {1} {
+    set groups [split_group $items $span]
+    set next {}
+    set index 0
+    foreach members $groups {
+      set gx 0
+      set gy 0
+      foreach item $members {
+        incr gx [lindex $item 1]
+        incr gy [lindex $item 2]
+      }
+      set gx [expr {$gx / [llength $members]}]
+      set gy [expr {$gy / [llength $members]}]
+      set branch [buffer_at $::scan_en_trunk "scan_en_branch${level}_$index" $gx $gy]
+      set net [odb::dbNet_create $block "scan_en_level${level}_$index"]
+      [$branch findITerm Y] connect $net
+      foreach item $members {
+        [lindex $item 0] connect $net
+      }
+      lappend next [list [$branch findITerm A] $gx $gy]
+      incr index
+    }
+    set items $next
+    set span [expr {2 * $span}]
+    incr level
+    if {[llength $items] == 1} {
+      [lindex $items 0 0] connect $root_net
+      return $level
+    }
+  }
+}
+
 # STITCH
 proc scan_stitch {} {
   set block [ord::get_db_block]
@@ -267,7 +349,18 @@ proc scan_stitch {} {
   set chains [split_by_y [dict get $by_clock clk] $::scan_clk_chains]
   lappend chains {*}[split_by_y [dict get $by_clock pclk] $::scan_pclk_chains]
 
-  set enable [net_of_bterm $::scan_en_port]
+  # scan enable root: the port's buffers and inverters give way to one buffer by the pin
+  set port_net [net_of_bterm $::scan_en_port]
+  set port_loads [enable_sinks $port_net 0]
+  set pin [[$block findBTerm $::scan_en_port] getBBox]
+  set core [$block getCoreArea]
+  set root [buffer_at $::scan_en_root scan_en_root [expr {max([$pin xMin], [$core xMin])}] \
+    [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set enable [odb::dbNet_create $block scan_en_tree]
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $enable
+
+  set leaves {}
   set index 0
   foreach strip $chains {
     set chain [move_off_end [loop_order $strip]]
@@ -278,10 +371,7 @@ proc scan_stitch {} {
     }
     connect_scan_out "scan_out\[$index\]" $previous
 
-    # scan enable: one trunk buffer per chain, one leaf buffer per group of neighbours
-    set trunk_net [odb::dbNet_create $block "scan_en_chain$index"]
-    set sx 0
-    set sy 0
+    # scan enable: one leaf buffer per group of neighbours
     set group 0
     for {set first 0} {$first < [llength $chain]} {incr first $::scan_en_group} {
       set members [lrange $chain $first [expr {$first + $::scan_en_group - 1}]]
@@ -296,20 +386,60 @@ proc scan_stitch {} {
       set gy [expr {$gy / [llength $members]}]
       set leaf_net [odb::dbNet_create $block "scan_en_chain${index}_$group"]
       set leaf [buffer_at $::scan_en_leaf "scan_en_leaf${index}_$group" $gx $gy]
-      [$leaf findITerm A] connect $trunk_net
       [$leaf findITerm Y] connect $leaf_net
       foreach inst $members {
         [$inst findITerm SE] connect $leaf_net
       }
-      incr sx $gx
-      incr sy $gy
+      lappend leaves [list [$leaf findITerm A] $gx $gy]
       incr group
     }
-    set trunk [buffer_at $::scan_en_trunk "scan_en_trunk$index" [expr {$sx / $group}] [expr {$sy / $group}]]
-    [$trunk findITerm A] connect $enable
-    [$trunk findITerm Y] connect $trunk_net
     puts "scan: chain $index holds [llength $chain] flops, [$previous getName] drives scan_out\[$index\]"
     incr index
+  }
+
+  # Clock gate test pins and macro enables get a buffer per tile, or an inverter where they read
+  # the enable inverted, since they spread over the whole core.
+  set tile [um $::scan_en_tile]
+  set tiles [dict create]
+  foreach load $port_loads {
+    lassign $load iterm inverted
+    lassign [inst_center [$iterm getInst]] x y
+    dict lappend tiles [list $inverted [expr {$x / $tile}] [expr {$y / $tile}]] $iterm
+  }
+  set group 0
+  dict for {key iterms} $tiles {
+    set master [expr {[lindex $key 0] ? $::scan_en_invert : $::scan_en_trunk}]
+    for {set first 0} {$first < [llength $iterms]} {incr first $::scan_en_group} {
+      set members [lrange $iterms $first [expr {$first + $::scan_en_group - 1}]]
+      set gx 0
+      set gy 0
+      foreach iterm $members {
+        lassign [inst_center [$iterm getInst]] x y
+        incr gx $x
+        incr gy $y
+      }
+      set gx [expr {$gx / [llength $members]}]
+      set gy [expr {$gy / [llength $members]}]
+      set buffer [buffer_at $master "scan_en_leaf_tile$group" $gx $gy]
+      set net [odb::dbNet_create $block "scan_en_tile$group"]
+      [$buffer findITerm Y] connect $net
+      lappend leaves [list [$buffer findITerm A] $gx $gy]
+      foreach iterm $members {
+        $iterm connect $net
+      }
+      incr group
+    }
+  }
+  puts "scan: [llength $port_loads] other scan enable loads behind $group tile buffers"
+  set levels [enable_tree $enable $leaves]
+  puts "scan: [llength $leaves] scan enable leaf buffers under $levels levels of branches"
+
+  # Timing repair takes the enable for a constant in both modes. It rebuilt these nets as inverter
+  # chains and left their slew far over the limit, so they are kept as built.
+  foreach net [$block getNets] {
+    if {[string match scan_en* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
   }
 }
 

@@ -2,23 +2,20 @@ source [file dirname [info script]]/../lib/read.tcl
 source $flow_dir/lib/reports.tcl
 source $flow_dir/lib/eco.tcl
 
-read_stage route
+# The routed database is timed in shift mode here. The flow repairs hold in the functional mode
+# only, and in shift mode the reset inputs are ordinary ports with a 0 ps minimum input delay, so
+# their first synchronizer stage misses hold by about 15 ps at the fast corner.
+read_stage route $::env(SHIFT_SDC_FILE)
 read_extracted eco_before
 set before [cell_snapshot]
 global_route -start_incremental
 
-# EDITS
-# Each change is a command on the routed database, such as a resize (replace_cell),
-# a buffer (insert_buffer -net_name -buffer_name) or a hold repair.
-set edits {}
-foreach edit $edits {
-  eval $edit
-}
+# SHIFT MODE HOLD
+repair_timing -hold -hold_margin $hold_margin
+report_worst_slack -min
 
 # REROUTE
 detailed_placement
 reroute_touched $before $build_dir/reports/eco.drc.rpt
 
 save_stage eco
-read_extracted eco
-report_timing_summary eco

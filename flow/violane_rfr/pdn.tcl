@@ -5,16 +5,18 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 follow the rows. M5 to M7 carry the straps, and M8 and M9 form the mesh
-# where the slice grid lands. M9 straps sit exactly on the feed grid, VSS half a pitch after VDD.
+# Rails on M1 and M2 follow the rows. M5 to M7 carry the straps, and M8 and M9 form the mesh under
+# the bumps. M9 is as resistive as the lower layers, so it runs at a 5.4 um pitch for each rail and
+# every bump pad covers two or three straps of its own rail. M8 crosses them every 10 um. Straps of
+# 1.6 um need 1.0 um of spacing on M8 and M9.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.30
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$feed_pitch / 2 - 1.6}] -pitch $feed_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$feed_pitch / 2 - 1.6}] -pitch $feed_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

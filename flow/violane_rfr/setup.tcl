@@ -56,7 +56,8 @@ set xbar_density       0.50
 # TAPS AND GRID
 set tap_cell           TAPCELL_ASAP7_75t_L
 set tap_distance       25
-set feed_pitch         50.0   ;# M9 feed points of each rail
+set feed_pitch         50.0   ;# bump pitch of each rail
+set bump_pad           16.0
 
 # PINS
 set pin_layer_horizontal M4
@@ -74,13 +75,19 @@ set scan_clk_chains    15
 set scan_pclk_chains   1
 set scan_en_port       scan_en
 set scan_en_group      24     ;# scan enable pins behind one leaf buffer
-set scan_en_leaf       BUFx2_ASAP7_75t_L
+set scan_en_leaf       BUFx4_ASAP7_75t_L
 set scan_en_trunk      BUFx8_ASAP7_75t_L
+set scan_en_root       BUFx12_ASAP7_75t_L
+set scan_en_invert     INVx8_ASAP7_75t_L
+set scan_en_tile       50     ;# um, side of a tile of other scan enable loads
+set scan_en_fanout     12     ;# branch buffer loads
+set scan_en_span       100    ;# um, half perimeter of a branch net
 set scan_never_last    {*.meta*}
 
 # CLOCK TREE
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer    BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set cts_max_skew       30     ;# ps, the libraries' time unit
 set cts_wire_layer     M5
 set hold_margin        5      ;# ps, kept for flat timing at the top
