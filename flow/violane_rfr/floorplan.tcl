@@ -35,6 +35,9 @@ set site_width [to_um [$site getWidth]]
 set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width  [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+if {[info exists core_outline]} {
+  lassign $core_outline core_width core_height
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

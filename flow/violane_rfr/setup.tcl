@@ -42,6 +42,10 @@ set macro_timing_derate  0.10
 set core_utilization   0.52
 set core_aspect        1.3    ;# width over height
 set core_margin        1.08   ;# die edge to core, four rows
+
+# The outline was fixed at RTL freeze from the netlist of that commit (52.4%
+# at 1.3:1). A later netlist is placed in the same outline.
+set core_outline       {270.27 207.90}
 set place_site         asap7sc7p5t
 set bank_channel       10.0   ;# between the pin edges of a bank pair
 set pair_gap           2.0    ;# between neighbouring pairs, halos aside
