@@ -251,7 +251,18 @@ enables are held low and the clock gates are open.
 Floorplan
 ---------
 
-We size the core from the trial netlist's 13,492 um2 of standard cells, counted with flops as scan flops
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that the README names. The outline is fixed from that netlist's 13,988
+um2 of standard cells and 15,449 um2 of macros at 52.4% and 1.3:1: the core is 270.27 x 207.90 um, and
+with 1.08 um of margin the die is 272.43 x 210.06 um, 57,227 um2. After freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
+Sizing
+~~~~~~
+
+We first sized the core from the trial netlist's 13,492 um2 of standard cells, counted with flops as scan flops
 (run r02 in runs/), and 15,449 um2 of macros at 52% utilization. The plan's first estimate was 8,000 um2
 of cells, which gave 242.1 x 186.2 um. The outline is computed by the floorplan script from the netlist
 and fixed at RTL freeze.
@@ -272,12 +283,12 @@ and fixed at RTL freeze.
    * - Stream table
      - 2,809 um2
      - 2 x 16.72 x 84.0
-   * - Core area
+   * - Core area, trial netlist
      - 55,030 um2
-     - (13,492 + 15,449) / 0.52, taps included in the flow's figure
-   * - Core outline
-     - 267.46 x 205.74 um
-     - 1.3:1, width to height, on the placement grid
+     - (13,492 + 15,449) / 0.52, 267.46 x 205.74 um
+   * - Core outline, frozen
+     - 270.27 x 207.90 um
+     - (13,988 + 15,449) / 0.524 at 1.3:1, on the placement grid
 
 Placement:
 
@@ -376,14 +387,17 @@ Power grid
 
 * M1 rails follow the cell rows.
 * Straps run on M5, M6 and M7. M5 crosses the macros' M4 supply pins, because the macros block M1 to M4.
-* M8 and M9 form a mesh with a pitch of 25 um, so every second M9 strap crosses a feed point.
-* The slice is fed on M9 at points on a 50 um grid for each rail, where the DPU's grid lands. That gives
-  5 x 4 = 20 points a rail over 242 x 186 um. IR drop is judged from those points.
+* M8 straps are 1.6 um wide at a 10 um pitch and M9 straps 1.6 um at a 5.4 um pitch for each rail.
+  The 5 um pitch tried first broke the 1.0 um spacing of wide metal.
+* The slice is fed by bumps, 16 um pads on a 50 um lattice for each rail centred on the core, where the
+  DPU's grid lands. Each pad feeds every M9 strap of its rail under it, at points 1.6 um apart, so one
+  bump is many source points and no single via array carries its current (run r04 in runs/).
 
 The limit is 2% a rail, 12.6 mV at the 0.63 V slow corner. It is the slice's share, measured from its own
 feed points, because the DPU grid's drop adds to it. The macros draw 4 x 1.0 + 16 x 1.5 + 2 x 2.5 =
-33 mW, about 52 mA at 0.63 V, or 2.6 mA a feed point. The cell power comes from the workload's activity
-and is added when the first routed database exists.
+33 mW, about 52 mA at 0.63 V, or 2.6 mA a feed point. The whole block drew 120 mW in the workload
+(run r03), of which 89 mW is counted in the macros, since sign-off adds the specification's figures to
+the macros' own Liberty power.
 
 Signal routing uses M1 to M7. M8 and M9 carry only power.
 
