@@ -76,6 +76,17 @@ module rfr_send
     return (ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : ptr + 2'd1;
   endfunction
 
+  // Pointer code 3 never occurs, but an array read there is left undefined and
+  // synthesis picks any value, so the equivalence check cannot pair the netlist
+  // with the RTL without a reset. These selects define every code.
+  function automatic send_beat_t skid_pick(send_beat_t [SKID_DEPTH-1:0] beats, logic [1:0] ptr);
+    return ptr[1] ? beats[2] : (ptr[0] ? beats[1] : beats[0]);
+  endfunction
+
+  function automatic logic ok_pick(logic [SKID_DEPTH-1:0] ok, logic [1:0] ptr);
+    return ptr[1] ? ok[2] : (ptr[0] ? ok[1] : ok[0]);
+  endfunction
+
   assign snd_ready = snd_ready_q & rst_n;
   assign skid_push = snd_valid & snd_ready;
 
@@ -97,7 +108,7 @@ module rfr_send
   end
 
   assign skid_second = skid_next(skid_rptr);
-  assign head        = skid_beat[skid_rptr];
+  assign head        = skid_pick(skid_beat, skid_rptr);
   assign head_valid  = skid_count != 2'd0;
 
   // PENDING PACKETS
@@ -188,6 +199,7 @@ module rfr_send
   // started packet, and the started packets and the head are all compared.
   logic                  check_head;
   logic [1:0]            check_entry;
+  send_beat_t            check_beat;
   logic                  check_present;
   logic                  check_first;
   logic                  ahead_match;
@@ -195,11 +207,12 @@ module rfr_send
   logic [SKID_DEPTH-1:0] chk_ok;
   logic                  head_blocked;
 
-  assign check_head    = head_valid & head.first & ~chk_ok[skid_rptr];
+  assign check_head    = head_valid & head.first & ~ok_pick(chk_ok, skid_rptr);
   assign check_entry   = check_head ? skid_rptr : skid_second;
+  assign check_beat    = skid_pick(skid_beat, check_entry);
   assign check_present = check_head | (skid_count >= 2'd2);
-  assign check_first   = skid_beat[check_entry].first;
-  assign chk_slot      = skid_beat[check_entry].slot;
+  assign check_first   = check_beat.first;
+  assign chk_slot      = check_beat.slot;
   assign ahead_match   = ~check_head & head.first & (head.slot == chk_slot);
   assign slot_free     = (chk_state == SLOT_FREE) & ~|started_match & ~ahead_match;
 
@@ -284,7 +297,7 @@ module rfr_send
   assign bank     = busy ? cur_bank : next_bank;
   assign index    = free_index[bank];
 
-  assign take_first = ~busy & (~final_write | finish) & head_valid & head.first & chk_ok[skid_rptr] & next_bank_ok
+  assign take_first = ~busy & (~final_write | finish) & head_valid & head.first & ok_pick(chk_ok, skid_rptr) & next_bank_ok
                     & free_valid[next_bank] & fc_free;
   assign take_next  = busy & head_valid & free_valid[cur_bank] & bwr_free & fc_free;
   assign take       = take_first | take_next;
