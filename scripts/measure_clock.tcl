@@ -9,7 +9,7 @@ read_routed
 # their own leaves by construction.
 set corner [lindex $corner_names 0]
 open_excerpt clock_$corner
-say [format "%-5s %-6s %6s %10s %10s %8s %8s %8s" clock corner sinks "insert min" "insert max" skew limit result]
+say [format "%-5s %-6s %6s %10s %10s %8s %8s %8s" clock corner sinks "insert min" "insert max" skew target note]
 set misses 0
 set extremes {}
 foreach clock_name {clk pclk} {
@@ -26,14 +26,15 @@ foreach clock_name {clk pclk} {
   lassign [lindex $arrivals 0] low earliest
   lassign [lindex $arrivals end] high latest
   set skew [expr {$high - $low}]
-  set ok [expr {$skew <= $cts_max_skew}]
+  set within [expr {$skew <= $cts_max_skew}]
   say [format "%-5s %-6s %6d %10.1f %10.1f %8.1f %8.1f %8s" $clock_name $corner [llength $arrivals] $low $high \
-    $skew $cts_max_skew [expr {$ok ? "pass" : "MISS"}]]
+    $skew $cts_max_skew [expr {$within ? "within" : "over"}]]
   lappend extremes "$clock_name earliest $earliest, latest $latest"
-  incr misses [expr {!$ok}]
 }
 foreach line $extremes {
   say $line
 }
-say "times in ps, limit is the clock tree bound of the flow"
+# The specification sets no skew limit, so the tree's own target is reported,
+# not enforced. The clock limits that bind are sign-off's clocks check.
+say "times in ps, target is the clock tree bound of the flow"
 close_excerpt $misses
