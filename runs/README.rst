@@ -60,3 +60,13 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,506
      - r04_closure.rst
+   * - r05
+     - 29317c1
+     - whole sign-off at freeze
+     - +12.3 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 15,498
+     - r05_signoff_freeze.rst
