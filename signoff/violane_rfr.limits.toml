@@ -90,3 +90,8 @@ min = 1000.0
 figure = "macro_area_um2"           # 16 x 256x64, 4 x 256x32 and 2 x 256x128
 min = 15449.0
 max = 15450.0
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: die 272.43 x 210.06 um (core 270.27 x 207.90 um, 1.3:1, 52% start)
+min = 57226.0
+max = 57227.0
