@@ -61,32 +61,7 @@ handoff-sdc: $(VIEWS_SDC)
 handoff-lef: handoff-inputs
 	BUILD_DIR=$(HANDOFF_INPUT) HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
 	  $(PNR) -exit $(LIB)/handoff_lef.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }
-	@awk ' \
-	  FNR == 1 { file++ } \
-	  file == 1 && /^UNITS DISTANCE MICRONS/ { unit = $$4 } \
-	  file == 1 && /^DIEAREA/ { die = sprintf("%.3f x %.3f", ($$7 - $$3) / unit, ($$8 - $$4) / unit) } \
-	  file == 1 && /^PINS/ { in_pins = 1; next } \
-	  file == 1 && /^END PINS/ { in_pins = 0 } \
-	  file == 1 && in_pins && /^ *- / { port[$$2] = 1; ports++ } \
-	  file == 2 && /^  SIZE/ { size = sprintf("%.3f x %.3f", $$2, $$4) } \
-	  file == 2 && /^  PIN / { pin = $$2; if (!(pin in found)) pins++; found[pin] = 1 } \
-	  file == 2 && /^  END / && $$2 == pin { pin = "" } \
-	  file == 2 && pin != "" && /USE (POWER|GROUND)/ { power[pin] = 1 } \
-	  file == 2 && pin != "" && /LAYER/ { layer[pin] = $$2 } \
-	  END { \
-	    bad = 0; \
-	    if (size != die) { print "LEF: size " size " um, die " die " um"; bad++ } \
-	    for (name in port) if (!(name in found)) { print "LEF: no pin " name; bad++ } \
-	    for (name in layer) { \
-	      if (name in power) { ok = layer[name] ~ /^M[89]$$/; power_layers[layer[name]] = 1 } \
-	      else { ok = layer[name] ~ /^M[1-7]$$/; signal_layers[layer[name]] = 1 } \
-	      if (!ok) { print "LEF: pin " name " on " layer[name]; bad++ } \
-	    } \
-	    for (name in signal_layers) signal = signal " " name; \
-	    for (name in power_layers) rails = rails " " name; \
-	    printf "LEF: %s um, %d pins for %d ports, signal pins on%s, power pins on%s\n", size, pins, ports, signal, rails; \
-	    exit (bad > 0) \
-	  }' $(HANDOFF_INPUT)/final.def $(HANDOFF_DIR)/$(DESIGN).lef
+	@$(PYTHON) scripts/check_lef.py --def $(HANDOFF_INPUT)/final.def --lef $(HANDOFF_DIR)/$(DESIGN).lef
 
 # LIBERTY
 # Each corner is written in a session of its own. With several corners loaded every model gets
