@@ -4,11 +4,11 @@
 HANDOFF_INPUT   ?= $(BUILD_DIR)
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 HANDOFF_FILES   := final.odb final.def final.v final.spef final.gds
-VIEWS_SDC       := $(HANDOFF_DIR)/$(DESIGN)_views.sdc
 
 .PHONY: handoff handoff-inputs handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-        $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
+        $(addprefix handoff-lib-,$(HANDOFF_CORNERS)) $(addprefix handoff-sdc-,$(HANDOFF_CORNERS))
 
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
 
@@ -27,10 +27,19 @@ handoff-gds: handoff-inputs
 	cp $(HANDOFF_INPUT)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@test -s $(HANDOFF_DIR)/$(DESIGN).gds && echo "GDS: $$(stat -c %s $(HANDOFF_DIR)/$(DESIGN).gds) bytes"
 
+# The chains are stitched in the routed netlist, so every flop must be a scan flop and both scan
+# buses must be 16 bits wide. The scan shift simulation proves the chains themselves.
 handoff-netlist: handoff-inputs
 	cp $(HANDOFF_INPUT)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	@grep -q '^module $(DESIGN) ' $(HANDOFF_DIR)/$(DESIGN).v || { echo "netlist: no module $(DESIGN)"; exit 1; }
-	@echo "netlist: module $(DESIGN) found"
+	@netlist=$(HANDOFF_DIR)/$(DESIGN).v; \
+	 grep -q '^module $(DESIGN) ' $$netlist || { echo "netlist: no module $(DESIGN)"; exit 1; }; \
+	 for bus in scan_in scan_out; do \
+	   grep -q -E "^ *(input|output) \[15:0\] $$bus;" $$netlist || { echo "netlist: $$bus is not 16 bits"; exit 1; }; \
+	 done; \
+	 plain=$$(grep -c -E '^ *DFF[A-Z]*x[0-9]+_ASAP7' $$netlist); \
+	 scan=$$(grep -c -E '^ *SDF[HL]x[0-9]+_ASAP7' $$netlist); \
+	 test $$plain -eq 0 -a $$scan -gt 0 || { echo "netlist: $$plain flops without scan, $$scan with"; exit 1; }; \
+	 echo "netlist: module $(DESIGN), $$scan scan flops and none without, scan_in and scan_out of 16 bits"
 
 # The kit's extraction rules hold one set of wire parasitics, so the one extraction serves every
 # corner. The corner names are links to it.
@@ -41,21 +50,29 @@ handoff-spef: handoff-inputs
 	@echo "SPEF: $$(grep -c '^\*D_NET' $(HANDOFF_DIR)/$(DESIGN).spef) nets"
 
 # SDC
-# The views are written without set_driving_cell. The timing model would otherwise count the
-# driver of the clock port into every arc, and the top would read hold about 25 ps too kindly.
-$(VIEWS_SDC): $(FUNC_SDC)
-	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell\b/d' $< > $@
-	@removed=$$(grep -c '^[[:space:]]*set_driving_cell\b' $<); \
-	 test $$removed -gt 0 && ! grep -q set_driving_cell $@ && \
-	 test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq $$removed || { echo "views SDC: bad edit"; rm -f $@; exit 1; }
+# Each mode is written for every corner, with the port delays counted from the clock port, so
+# that the files name nothing inside the block and nothing on this machine. The model of a corner
+# is written from its functional file less set_driving_cell. The timing model would otherwise count
+# the driver of the clock port into every arc, and the top would read hold about 25 ps too kindly.
+handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_CORNERS))
 
-handoff-sdc: $(VIEWS_SDC)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
-	@for file in func shift views; do test -s $(HANDOFF_DIR)/$(DESIGN)_$$file.sdc || exit 1; done
-	@echo "SDC: func, shift and views"
+$(addprefix handoff-sdc-,$(HANDOFF_CORNERS)): handoff-sdc-%: handoff-inputs
+	@for pair in $(HANDOFF_MODES); do \
+	  mode=$${pair%%:*}; sdc=$${pair#*:}; out=$(HANDOFF_DIR)/$(DESIGN)_$${mode}_$*.sdc; \
+	  echo "$(PNR) -exit scripts/handoff_sdc.tcl ($$mode, $*)"; \
+	  BUILD_DIR=$(HANDOFF_INPUT) HANDOFF_CORNER=$* HANDOFF_MODE_SDC=$$sdc HANDOFF_SDC=$$out \
+	    $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$${mode}_$*.log 2>&1 || \
+	    { tail -20 $(HANDOFF_DIR)/sdc_$${mode}_$*.log; exit 1; }; \
+	  ! grep -n -E '(^|[[:space:]"{])/[[:alnum:]_.]|^[[:space:]]*source[[:space:]]' $$out || \
+	    { echo "SDC $$mode $*: a path or source above"; exit 1; }; \
+	  tail -1 $(HANDOFF_DIR)/sdc_$${mode}_$*.log; \
+	done
+	@func=$(HANDOFF_DIR)/$(DESIGN)_func_$*.sdc; views=$(HANDOFF_DIR)/$(DESIGN)_views_$*.sdc; \
+	 sed '/^[[:space:]]*set_driving_cell\b/d' $$func > $$views; \
+	 removed=$$(grep -c '^[[:space:]]*set_driving_cell\b' $$func); \
+	 test $$removed -gt 0 && ! grep -q set_driving_cell $$views && \
+	   test $$(( $$(wc -l < $$func) - $$(wc -l < $$views) )) -eq $$removed || { echo "views SDC $*: bad edit"; exit 1; }; \
+	 echo "SDC $*: func, shift, and views less $$removed set_driving_cell"
 
 # LEF
 handoff-lef: handoff-inputs
@@ -68,8 +85,9 @@ handoff-lef: handoff-inputs
 # the slow clock-to-output, which hides hold misses at the top.
 handoff-lib: $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
 
-$(addprefix handoff-lib-,$(HANDOFF_CORNERS)): handoff-lib-%: handoff-inputs $(VIEWS_SDC)
-	BUILD_DIR=$(HANDOFF_INPUT) SDC_FILE=$(VIEWS_SDC) HANDOFF_CORNER=$* HANDOFF_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
+$(addprefix handoff-lib-,$(HANDOFF_CORNERS)): handoff-lib-%: handoff-inputs handoff-sdc-%
+	BUILD_DIR=$(HANDOFF_INPUT) SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_views_$*.sdc HANDOFF_CORNER=$* \
+	  HANDOFF_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
 	  $(PNR) -exit $(LIB)/handoff_model.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lib_$*.log; exit 1; }
 	@awk ' \
 	  FNR == 1 { file++ } \
