@@ -6,6 +6,7 @@ HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 HANDOFF_FILES   := final.odb final.def final.v final.spef final.gds
+HANDOFF_CASES   := tests/cases/views
 
 .PHONY: handoff handoff-inputs handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
         $(addprefix handoff-lib-,$(HANDOFF_CORNERS)) $(addprefix handoff-sdc-,$(HANDOFF_CORNERS))
@@ -106,3 +107,69 @@ $(addprefix handoff-lib-,$(HANDOFF_CORNERS)): handoff-lib-%: handoff-inputs hand
 	      pins, ports, clk_arcs, period; \
 	    exit (bad > 0) \
 	  }' $(HANDOFF_INPUT)/final.def $(HANDOFF_DIR)/$(DESIGN)_$*.lib
+
+# VIEW CHECK
+# The timing model of each corner, in a shell with the abstract, against the routed block, both
+# timed with the hand-off constraints of that corner at a sample of ports of every interface.
+# A port may read at most 5 ps apart in the two, the hold margin that the layout keeps for the
+# top's flat timing, since a model that reads hold better by more spends a margin the block lacks.
+VIEW_TOLERANCE := 5
+VIEW_DIR       ?= $(HANDOFF_DIR)/check
+
+.PHONY: handoff-check handoff-bad $(addprefix handoff-check-,$(HANDOFF_CORNERS))
+
+define view_timing
+BUILD_DIR=$(HANDOFF_INPUT) HANDOFF_CORNER=$(1) VIEW_SIDE=$(2) VIEW_SDC=$(3) VIEW_OUT=$(4) \
+  VIEW_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$(1).lib VIEW_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEW_EXTRA=$(5) \
+  $(PNR) -exit scripts/view_timing.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+# Every corner is checked, and reported, even when an earlier one misses.
+handoff-check:
+	@status=0; for corner in $(HANDOFF_CORNERS); do $(MAKE) --no-print-directory handoff-check-$$corner || status=1; done; \
+	 exit $$status
+
+$(addprefix handoff-check-,$(HANDOFF_CORNERS)): handoff-check-%: handoff-inputs
+	@for file in $(DESIGN).lef $(DESIGN)_$*.lib $(DESIGN)_func_$*.sdc; do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "missing $(HANDOFF_DIR)/$$file: make handoff first"; exit 1; }; \
+	done
+	@mkdir -p $(VIEW_DIR)
+	@rm -f $(VIEW_DIR)/flat_$*.tsv $(VIEW_DIR)/signoff_$*.tsv $(VIEW_DIR)/model_$*.tsv $(VIEW_DIR)/check_$*.*
+	$(call view_timing,$*,flat,$(HANDOFF_DIR)/$(DESIGN)_func_$*.sdc,$(VIEW_DIR)/flat_$*)
+	$(call view_timing,$*,flat,$(FUNC_SDC),$(VIEW_DIR)/signoff_$*)
+	$(call view_timing,$*,model,$(HANDOFF_DIR)/$(DESIGN)_func_$*.sdc,$(VIEW_DIR)/model_$*)
+	@tclsh scripts/check_views.tcl $* $(VIEW_TOLERANCE) $(VIEW_DIR)/flat_$*.tsv $(VIEW_DIR)/model_$*.tsv \
+	  $(VIEW_DIR)/signoff_$*.tsv $(VIEW_DIR)/check_$*.txt > /dev/null; status=$$?; \
+	 grep -E 'MISS|^hand-off|^FAIL|^PASS' $(VIEW_DIR)/check_$*.txt; exit $$status
+
+# BAD INPUTS
+# Every check of the views must miss on a bad input, or it proves nothing. The view check is given
+# a model that the top derates twice, and the LEF check an abstract with a pin on the wrong layer,
+# no M8 straps on VDD and an M9 blockage.
+VIEW_BAD := $(VIEW_DIR)/bad
+
+handoff-bad: handoff-inputs
+	@rm -rf $(VIEW_BAD)
+	@mkdir -p $(VIEW_BAD)
+	@test -s $(HANDOFF_DIR)/$(DESIGN).lef || { echo "missing $(HANDOFF_DIR)/$(DESIGN).lef: make handoff first"; exit 1; }
+	@sed -f $(HANDOFF_CASES)/lef_bad.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(VIEW_BAD)/$(DESIGN).lef
+	@if $(PYTHON) scripts/check_lef.py --def $(HANDOFF_INPUT)/final.def --lef $(VIEW_BAD)/$(DESIGN).lef \
+	     > $(VIEW_BAD)/lef.txt; then echo "LEF check passed a bad abstract"; exit 1; fi
+	@echo "LEF check misses on $(HANDOFF_CASES)/lef_bad.sed: $$(grep -c '^FAIL' $(VIEW_BAD)/lef.txt) faults"
+	@grep '^FAIL' $(VIEW_BAD)/lef.txt | cut -c1-120
+	@for file in $(DESIGN)_ss.lib $(DESIGN)_func_ss.sdc; do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "missing $(HANDOFF_DIR)/$$file: make handoff first"; exit 1; }; \
+	done
+	@$(call view_timing,ss,flat,$(HANDOFF_DIR)/$(DESIGN)_func_ss.sdc,$(VIEW_BAD)/flat_ss)
+	@$(call view_timing,ss,flat,$(FUNC_SDC),$(VIEW_BAD)/signoff_ss)
+	@$(call view_timing,ss,model,$(HANDOFF_DIR)/$(DESIGN)_func_ss.sdc,$(VIEW_BAD)/model_ss)
+	@$(call view_timing,ss,model,$(HANDOFF_DIR)/$(DESIGN)_func_ss.sdc,$(VIEW_BAD)/derated_ss,$(HANDOFF_CASES)/derated_twice.sdc)
+	@for model in model derated; do \
+	  tclsh scripts/check_views.tcl ss $(VIEW_TOLERANCE) $(VIEW_BAD)/flat_ss.tsv $(VIEW_BAD)/$${model}_ss.tsv \
+	    $(VIEW_BAD)/signoff_ss.tsv $(VIEW_BAD)/check_$${model}.txt > /dev/null; \
+	  grep -q -E '^(PASS|FAIL)' $(VIEW_BAD)/check_$${model}.txt || { echo "view check stopped on $$model"; exit 1; }; \
+	done
+	@good=$$(grep -c 'MISS$$' $(VIEW_BAD)/check_model.txt); bad=$$(grep -c 'MISS$$' $(VIEW_BAD)/check_derated.txt); \
+	 test $$bad -gt $$good || { echo "view check: $$bad misses with the model derated twice, $$good without"; exit 1; }; \
+	 echo "view check misses on $(HANDOFF_CASES)/derated_twice.sdc: $$bad ports, against $$good with the model as written"
+
