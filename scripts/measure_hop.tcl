@@ -1,9 +1,12 @@
 source [file dirname [info script]]/measure_read.tcl
+if {[llength $corner_names] != 1} {
+  error "set MEASURE_CORNER to slow or fast, since each corner is timed alone"
+}
 read_routed
 
 set walkers 7
 set banks 8
-set corner slow
+set corner [lindex $corner_names 0]
 
 # REGISTER GROUPS
 # Flat names are matched by regular expression, because bit indices such as [1] and [10] cannot
@@ -35,16 +38,21 @@ proc station_bits {name bank width} {
   return [cells_matching [format {u_walk\.u_xbar\.%s\[(%s)\]\$.*} $name [join $bits |]]]
 }
 
-proc worst_slack {from to} {
-  set worst ""
-  foreach path [find_timing_paths -from $from -to $to -path_delay max -corner $::corner \
-                  -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+# Setup and hold slack of the worst path between two groups, empty where none is timed.
+proc worst_slacks {from to} {
+  set result {}
+  foreach delay {max min} {
+    set worst ""
+    foreach path [find_timing_paths -from $from -to $to -path_delay $delay -corner $::corner \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
     }
+    lappend result $worst
   }
-  return $worst
+  return $result
 }
 
 # The clock gates of the return station and of the walker queue close the same edges as their
@@ -70,47 +78,69 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 # The segments that end at edges 2 to 4 belong to a bank and the one that ends at edge 6 to a walker,
 # so they are timed once and shared by the pairs.
 for {set bank 0} {$bank < $banks} {incr bank} {
-  set to_address($bank) [worst_slack $station($bank) $address($bank)]
-  set to_macro($bank) [worst_slack $address($bank) $macros($bank)]
-  set from_macro($bank) [worst_slack $macros($bank) $data($bank)]
+  set to_address($bank) [worst_slacks $station($bank) $address($bank)]
+  set to_macro($bank) [worst_slacks $address($bank) $macros($bank)]
+  set from_macro($bank) [worst_slacks $macros($bank) $data($bank)]
 }
 for {set walker 0} {$walker < $walkers} {incr walker} {
-  set to_walker($walker) [worst_slack $return_station($walker) $descriptor($walker)]
+  set to_walker($walker) [worst_slacks $return_station($walker) $descriptor($walker)]
 }
 
-open_excerpt hop
-say "list hop in six cycles, worst setup slack in ps at the slow corner from edge n-1 to edge n"
-say "edges 3 and 4 rest on the typical-only view of the SRAM macros and are estimates"
-say [format "%-6s %-4s %8s %8s %8s %9s %9s %8s %8s" walker bank 0-1 1-2 2-3(est) 3-4(est) 4-5 5-6 worst]
+# TABLES
+set segment_names {0-1 1-2 2-3 3-4 4-5 5-6}
+set table [open $::measure_dir/hop_$corner.tsv w]
+puts $table "walker\tbank\tsegment\tsetup\thold"
 set misses 0
-set segment_worst [lrepeat 6 {}]
+set rows {}
 for {set walker 0} {$walker < $walkers} {incr walker} {
   for {set bank 0} {$bank < $banks} {incr bank} {
-    set slacks [list [worst_slack $request($walker) $station($bank)] $to_address($bank) $to_macro($bank) \
-                  $from_macro($bank) \
-                  [worst_slack $data($bank) [concat $return_station($walker) $return_gate($walker)]] $to_walker($walker)]
-    set worst ""
-    set index 0
-    foreach slack $slacks {
-      if {$slack eq ""} {
-        incr misses
-      } else {
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-        if {$slack < 0} {
+    set segments [list [worst_slacks $request($walker) $station($bank)] $to_address($bank) $to_macro($bank) \
+                    $from_macro($bank) \
+                    [worst_slacks $data($bank) [concat $return_station($walker) $return_gate($walker)]] \
+                    $to_walker($walker)]
+    set row [list $walker $bank]
+    foreach name $segment_names slacks $segments {
+      lassign $slacks setup hold
+      puts $table "$walker\t$bank\t$name\t[slack_text $setup]\t[slack_text $hold]"
+      foreach slack $slacks {
+        if {$slack eq "" || $slack < 0} {
           incr misses
         }
-        set previous [lindex $segment_worst $index]
-        if {$previous eq "" || $slack < $previous} {
-          lset segment_worst $index $slack
-        }
       }
-      incr index
+      lappend row $setup $hold
     }
-    say [format "%-6d %-4d %8s %8s %8s %9s %9s %8s %8s" $walker $bank {*}[lmap slack $slacks {slack_text $slack}] \
-      [slack_text $worst]]
+    lappend rows $row
   }
 }
-say [format "%-11s %8s %8s %8s %9s %9s %8s" worst {*}[lmap slack $segment_worst {slack_text $slack}]]
+close $table
+
+proc worst_of {values} {
+  set worst ""
+  foreach value $values {
+    if {$value ne "" && ($worst eq "" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+open_excerpt hop_$corner
+say "list hop in six cycles, worst slack in ps at the $corner corner from edge n-1 to edge n"
+say "edges 3 and 4 rest on the typical-only view of the SRAM macros and are estimates"
+foreach {check offset} {setup 2 hold 3} {
+  say ""
+  say [format "%-6s %-6s %-4s %8s %8s %8s %9s %9s %8s %8s" $check walker bank 0-1 1-2 2-3(est) 3-4(est) 4-5 5-6 worst]
+  set columns [lrepeat 6 {}]
+  foreach row $rows {
+    set values {}
+    for {set index 0} {$index < 6} {incr index} {
+      set value [lindex $row [expr {$offset + 2 * $index}]]
+      lappend values $value
+      lset columns $index [concat [lindex $columns $index] [list $value]]
+    }
+    say [format "%-6s %-6d %-4d %8s %8s %8s %9s %9s %8s %8s" "" {*}[lrange $row 0 1] \
+      {*}[lmap value $values {slack_text $value}] [slack_text [worst_of $values]]]
+  }
+  say [format "%-6s %-6s %-4s %8s %8s %8s %9s %9s %8s" "" worst "" {*}[lmap column $columns {slack_text [worst_of $column]}]]
+}
 close_excerpt $misses
