@@ -1,311 +1,109 @@
 Violane-RFR integration notes
 =============================
 
-The slice is a hard block that the DPU places eight times. It has signal pins on all four edges,
-routes signals on M1 to M7 and carries power on M8 and M9. Its behaviour at the ports is in the
-Violane-RFR interface note and its floorplan in the Violane-RFR specification.
+.. include:: integration/run.rst
 
-Every measured figure here comes from the routed database of run r03 (runs/). That run has not
-signed off. Setup and hold in functional mode met at every corner, and the misses were static IR
-drop, clock slew behind the clock gates, the slew of ``scan_en`` and one hold path in shift mode (see
-the run record). Figures that depend on the SRAM macros rest on their typical-only view and are marked
-as estimates.
+The slice is a hard block that the DPU places eight times, stacked north to south on the through bus.
+It has signal pins on all four edges, routes its signals on M1 to M7 and carries its supplies on M8 and
+M9. Its behaviour at the ports is given in the Violane-RFR interface note and its floorplan in the
+Violane-RFR specification.
 
-Block size
-----------
-
-The outline is a 1.3:1 rectangle sized at 52% starting utilization and fixed at RTL freeze. The core
-is kept 1.08 um (four rows) inside the die on every side.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Item
-     - Width (um)
-     - Height (um)
-   * - Die, also the LEF ``SIZE``
-     - 269.622
-     - 207.900
-   * - Core
-     - 267.46
-     - 205.74
-
-Run r03 ended at 55.2% utilization.
+Every figure in this note comes from the routed database and the sign-off run of run |run|, which has
+not signed off. What stays open is listed in that run's record. The tables are generated from the
+database, so they follow the release run by the one command in section Regenerating. Figures that rest
+on the typical-only view of the SRAM macros are marked as estimates.
 
 Pin order
 ---------
 
-Pins are spread evenly along each edge with 2 um kept clear at each corner, then moved to the nearest
-routing track, so the pitch varies by one track. West and east pins are on M4, north and south pins on
-M5. A vector is placed in the order in which its range is written, so ``[31:0]`` starts with bit 31
-and ``[0:15]`` with bit 0. The order below is read from the abstract, which we compared pin by pin with
-the floorplan's committed pin order on all four edges.
+Pins are spread evenly along each edge, 2 um clear of each corner, and moved to the nearest routing
+track, so the spacing varies by one track. West and east pins are on M4, north and south pins on M5. A
+vector is placed in the order in which its range is written, so ``[31:0]`` starts with bit 31 and
+``[0:15]`` with bit 0. The core outline is that of the specification, section Floorplan.
 
-West edge, north to south (187 pins, 1.056 to 1.104 um pitch):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
-
-   * - Order
-     - Pins
-     - Count
-   * - 1
-     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
-       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
-     - 81
-   * - 2
-     - ``pclk``, ``presetn``
-     - 2
-   * - 3
-     - ``loss_valid``, ``loss_ready``, ``loss_data[31:0]``
-     - 34
-   * - 4
-     - ``clk``, ``rst_n``
-     - 2
-   * - 5
-     - ``ack_valid``, ``ack_ready``, ``ack_data[31:0]``
-     - 34
-   * - 6
-     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
-     - 34
-
-``clk`` lies 77.6 um above the south-west corner, between the loss and ack pins.
-
-East edge, north to south (276 pins, 0.720 to 0.768 um pitch):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
-
-   * - Order
-     - Pins
-     - Count
-   * - 1
-     - ``snd_valid``, ``snd_ready``, ``snd_data[143:0]``
-     - 146
-   * - 2
-     - ``rq_valid``, ``rq_ready``, ``rq_data[127:0]``
-     - 130
-
-North and south edges, west to east (577 pins each, 0.432 to 0.480 um pitch). Byte k (k = 0 to 63) is
-its enable followed by its eight data bits, lowest bit first:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
-
-   * - Order
-     - Pins (north, with ``dma_s_`` in place of ``dma_n_`` on the south)
-     - Count
-   * - 1
-     - bytes 0 to 31: ``dma_n_be[k]``, ``dma_n_data[8k:8k+7]``
-     - 288
-   * - 2
-     - ``dma_n_valid``
-     - 1
-   * - 3
-     - bytes 32 to 63: ``dma_n_be[k]``, ``dma_n_data[8k:8k+7]``
-     - 288
-
-Every through-bus bit leaves the south edge at exactly the x where it entered the north edge (checked
-on the abstract), so slices stack north to south with straight abutting wires.
+.. include:: integration/pins.rst
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 900 MHz (1111 ps) and ``pclk`` at 100 MHz. They are asynchronous to each other. In
-shift mode both run at 10 ns. The slice expects balanced clocks at its pins and adds its own insertion
-delay, which the timing models carry.
+``clk`` runs at 900 MHz (1111 ps) and ``pclk`` at 100 MHz, asynchronous to each other. In shift mode
+both run at 10 ns. The slice expects balanced clocks at its pins and adds its own insertion delay, which
+the timing models carry. Insertion is the late arrival at the clock pins of flops and macros with the 5%
+derate, and skew is the spread of those arrivals. The specification sets no skew limit, and the flow's
+tree aims at 30 ps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 27 27
+.. include:: integration/clocks.rst
 
-   * - Item (run r03)
-     - Slow corner
-     - Fast corner
-   * - ``clk`` insertion delay, flops and macros
-     - 375.9 to 441.3 ps
-     - 219.4 to 269.5 ps
-   * - ``clk`` skew over all its sinks
-     - 65.4 ps
-     - 50.1 ps
-   * - ``clk`` skew at the port registers
-     - 27 ps
-     -
-   * - ``pclk`` insertion delay
-     - 153.5 to 156.4 ps
-     - 88.4 to 92.2 ps
-
-Insertion delay is the late arrival at the clock pins with the 5% derate. The latest ``clk`` sink is a
-bank macro's clock pin, and the skew over all sinks misses the flow's own bound of 30 ps. The port
-register skew is that of the sign-off run.
-
-Both resets are asynchronous and active low, and each is synchronized inside the slice. Their minimum
-lengths and effects are given in the Violane-RFR interface note, section Resets. The through bus ignores
-both.
+Both resets are asynchronous and active low, and each is synchronized inside the slice. Their lengths
+and effects are given in the interface note, section Resets. The through bus ignores both.
 
 Port budgets
 ------------
 
-Each external delay covers both directions of its interface and counts from the mean clock arrival at
-the port registers. The block's own constraints assume that every input is driven by
-``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. The timing models are written without that
-driver, so the top's real drivers are counted once.
+The budgets are those of the specification, section Port budgets. Each counts from the mean clock
+arrival at the port registers, which sign-off takes at the register nearest that mean. The block's
+constraints assume that every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with
+5 fF.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Interface
-     - Clock
-     - External delay
-   * - loss, ack
-     - clk
-     - 450 ps
-   * - send, requeue
-     - clk
-     - 600 ps
-   * - through bus
-     - clk
-     - 500 ps in, 500 ps out
-   * - APB
-     - pclk
-     - 4 ns
-   * - test pins, functional mode
-     - clk, and pclk for chain 15
-     - 600 ps
-   * - every port, shift mode
-     - both at 10 ns
-     - 4 ns
-   * - ``rst_n``, ``presetn``
-     - asynchronous
-     - at most 1.0 ns to the synchronizers
+The hand-off constraints hold the same budgets against the clock port, with that register's arrival
+at the corner added in. Inputs then read as in sign-off. Outputs read tighter by the reconvergence
+credit between their own register and the reference register, which only a pin inside the block
+earns. Section View check gives both on the sampled ports.
 
 Every interface ends at a register inside the block, with no combinational path from an input to an
 output. The one output that is not straight from a register is ``rq_valid``, which is the port
 register's valid gated by the kill copy.
-
-The netlist leaves 50 input bits unconnected, so they have no arc in the timing models:
-``loss_data[31:14]``, ``ack_data[31:14]``, ``snd_data[10:0]``, ``apb_paddr[1:0]`` and ``apb_penable``.
-``test_mode`` and ``scan_en`` have no arc in the functional models either, because they are held at 0
-there.
 
 Through bus
 -----------
 
 ``dma_s_*`` repeats ``dma_n_*`` exactly two ``clk`` cycles later. Both stations lie just inside their
 edge, and neither is reset, so a core reset of one slice does not drop a beat. Data and byte enables
-are only defined while valid is 1, because their stations are clock-gated by valid.
+are only defined while valid is 1, because their stations are clock-gated by valid. The slack below is
+against the 500 ps port budgets, with every station register and south pin timed. No segment touches a
+macro, so none is an estimate.
 
-The worst slack of each segment was measured on the routed database of run r03 with the port budgets
-above. No segment touches a macro, so none of these is an estimate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 17 17 16 16
-
-   * - Segment (ps)
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - North pin to north station
-     - 165.7
-     - 35.7
-     - 359.1
-     - 20.9
-   * - North station to south station
-     - 324.0
-     - 106.5
-     - 677.8
-     - 50.7
-   * - South station to south pin
-     - 154.0
-     - 76.9
-     - 383.9
-     - 27.4
-
-All 585 endpoints of each station and all 577 south pins were timed.
+.. include:: integration/thru.rst
 
 List hop
 --------
 
 A walker gets a descriptor from any bank, the farthest included, in exactly six cycles when nothing
-contends. Each hop passes six registers, and the table gives the worst setup slack of each segment at
-the slow corner over all seven walkers and eight banks, measured on the routed database of run r03.
-Segments 2 to 3 and 3 to 4 end at or start from a macro and rest on its typical-only view, so they are
+contends, from its request register to its own registers through six single-cycle segments. Segments
+2 to 3 and 3 to 4 end at or start from a macro and rest on its typical-only view, so they are
 estimates.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 30
-
-   * - Segment
-     - Path
-     - Worst setup slack
-   * - 0 to 1
-     - walker request to crossbar request station
-     - 169.3 ps
-   * - 1 to 2
-     - crossbar station to bank address register
-     - 116.6 ps
-   * - 2 to 3
-     - bank address register to macro
-     - 505.1 ps (est.)
-   * - 3 to 4
-     - macro to bank data register
-     - 754.1 ps (est.)
-   * - 4 to 5
-     - bank data register to crossbar return station
-     - 186.5 ps
-   * - 5 to 6
-     - return station to walker registers
-     - 384.9 ps
-
-The worst segment is the flight out to bank 0. Hold on these segments was not measured apart from
-the whole block, whose worst functional hold slack in run r03 was +10.2 ps at the fast corner.
+.. include:: integration/hop.rst
 
 Power
 -----
 
-VDD and VSS are pins on M9 over the full height of the block, 1.6 um wide: five VDD straps at x = 30.08
-to 230.08 um and six VSS straps at x = 5.08 to 255.08 um, 50 um apart for each rail. The DPU's grid
-lands on them at feed points on a 50 um grid for each rail. The static IR drop of 2% a rail is the
-slice's share measured from those points, and the DPU grid's own drop comes on top. Run r03 missed it
-(6.4% on VDD and 15.2% on VSS).
+VDD and VSS are pins on M9 and M8 over the whole block, as the grid has them. On M9 each rail has a
+1.6 um strap every 5.4 um, running north to south, and on M8 a 1.6 um strap every 10 um, running west
+to east. The DPU's bumps land on the M9 straps at feed points, each rail's bumps 50 um apart with pads
+of 16 um. The drop below is the slice's share from those points, and the DPU grid's own drop comes on
+top.
+
+.. include:: integration/power.rst
 
 Test
 ----
 
 There are 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15
 is on ``pclk``. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. The scan shift simulation
-of the routed netlist of run r03 passed on every chain.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Chains
-     - Length (flops)
-   * - 0 to 14
-     - 1,372 or 1,373
-   * - 15
-     - 82
+of the routed netlist (``make scan-shift``) lists the length of every chain and checks each one.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/violane_rfr/handoff/`` from the finished layout, and
-each view also has a target of its own. The targets never start a stage of the layout. They stop when
-a file of the layout is missing or older than its database, and ``HANDOFF_INPUT`` can point them at a
+``make handoff`` writes every view into the hand-off folder of the build from the routed layout, and
+each view has a target of its own. The targets never start a stage of the layout. They stop when a
+file of the layout is missing or older than its database, and ``HANDOFF_INPUT`` can point them at a
 copy of the finished files. Each rule checks its view before it ends.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 42
+   :widths: 12 26 20 42
 
    * - View
      - Files
@@ -319,9 +117,9 @@ copy of the finished files. Each rule checks its view before it ends.
    * - LEF
      - ``violane_rfr.lef``
      - ``handoff-lef``
-     - Block abstract with 1,617 signal pins on M4 and M5, VDD and VSS on M9, and every layer in use
-       blocked over the whole die. The size must equal the die, every port must have a pin, signal
-       pins must be on M1 to M7 and power pins on M8 or M9.
+     - Abstract with the signal pins, VDD and VSS with every M8 and M9 strap of the grid, and M1 to M7
+       blocked over the whole die. The size must equal the die, every pin must have exactly the
+       layer and shapes of the layout, and no other layer may be blocked.
    * - Liberty
      - ``violane_rfr_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``handoff-lib``, ``handoff-lib-ss``, ``-tt``, ``-ff``
@@ -330,50 +128,71 @@ copy of the finished files. Each rule checks its view before it ends.
    * - Netlist
      - ``violane_rfr.v``
      - ``handoff-netlist``
-     - The routed Verilog netlist. It must hold the module ``violane_rfr``.
+     - The routed netlist with the scan chains stitched. Every flop must be a scan flop, and
+       ``scan_in`` and ``scan_out`` must be 16 bits wide.
    * - SPEF
      - ``violane_rfr.spef``, with ``_ss``, ``_tt`` and ``_ff`` links
      - ``handoff-spef``
      - Parasitics of the routed block from the flow's extraction. The header must name the design.
    * - SDC
-     - ``violane_rfr_func.sdc``, ``_shift.sdc``, ``_views.sdc``
-     - ``handoff-sdc``
-     - The block's constraints by mode, and the functional constraints less ``set_driving_cell``, from
-       which the models are written. That edit must remove exactly those lines.
+     - ``violane_rfr_func_ss.sdc`` and so on, for ``func`` and ``shift`` at each corner
+     - ``handoff-sdc``, ``handoff-sdc-ss``, ``-tt``, ``-ff``
+     - The block's constraints with the port budgets counted from the clock port, and no path or
+       helper of the build machine. Each file names the reference register of each clock and its
+       arrival.
 
-Each timing model is written in a session that loads its corner alone. With several corners loaded,
-every model would get the slow clock-to-output, which hides hold misses at the top. The kit's
-extraction rules hold one set of wire parasitics, so the one SPEF serves all three corners. The SRAM
-macros have a typical view only, which every corner's model uses, so any arc through a macro is an
-estimate at SS and FF.
+The kit's extraction rules hold one set of wire parasitics, so the one SPEF serves all three corners.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
+Timing models
+~~~~~~~~~~~~~
 
-   * - Timing model (run r03)
-     - SS, 0.63 V, 100 C
-     - TT, 0.70 V, 25 C
-     - FF, 0.77 V, 0 C
-   * - ``clk`` minimum period
-     - 1082 ps (est.)
-     - 778 ps
-     - 629 ps (est.)
-   * - ``pclk`` minimum period
-     - 808 ps
-     - 547 ps
-     - 402 ps
-   * - ``clk`` insertion, early and late
-     - 322 to 395 ps
-     - 242 to 300 ps
-     - 194 to 247 ps
-   * - ``rq_valid`` clock to output
-     - 589 ps
-     - 433 ps
-     - 344 ps
+Each timing model is written in a session that loads its corner alone, because with several corners
+loaded every model would get the slow clock-to-output, which hides hold misses at the top. The models
+are written from the functional constraints without ``set_driving_cell``, so that no arc counts the
+driver of the clock port. They leave out path exceptions that name ``-to`` or ``-through``, so the
+clock crossing bounds are missing from them.
 
-Insertion and clock to output are given at the fastest input slew and the smallest load of their
-tables. The models leave out path exceptions that name ``-to`` or ``-through``, so the clock crossing
-bounds are missing from them and a model may be tighter than the block there. We checked the views only
-as listed above. They have not been read into a top, and the abstract has not been compared with the
-GDS.
+The setup and hold checks of a model already hold the block's 5% derate, while its delay arcs hold
+none. The top must therefore derate the model's cell delays as it does any other cell's, and must not
+derate its checks. Each output has two arcs from its clock, an early and a late one, and a timer
+takes the smaller for hold and the larger for setup.
+
+The SRAM macros have a typical view only, which every corner's model uses, so any arc through a macro
+is an estimate at SS and FF. The minimum periods follow the block's worst internal paths on the
+hand-off parasitics, which come from the flow's extraction. Sign-off extracts its own, and the last
+table compares the two.
+
+.. include:: integration/model.rst
+
+View check
+~~~~~~~~~~
+
+``make handoff-check`` times each corner's model in a shell that holds the block once, by its abstract
+and its model, and the routed block itself with its own parasitics, both with that corner's hand-off
+functional constraints. It compares the worst setup and hold slack at a sample of ports of every
+interface: control bits, a stride through each bus and the most loaded pin of each interface. A port
+may read at most 5 ps apart in the two, the hold margin that the layout keeps for flat timing at the
+top. The same ports are also timed with the block's own constraints, and the hand-off constraints may
+read none of them looser. ``make handoff-bad`` shows the check missing on a model that the top
+derates twice, and the LEF and pin checks missing on edited copies of their inputs.
+
+The table gives the largest difference of each interface, the model's slack less the routed block's,
+in ps.
+
+.. include:: integration/views.rst
+
+The model stands for each port's wire by one pin capacitance, which the top's driver sees at once.
+Where the first cell of a port sits far from its pin, the model therefore reads setup worse and hold
+better than the routed block does, which is why the most loaded pin of each interface is sampled.
+
+Regenerating
+------------
+
+The tables of this note are written by one command from a routed build folder and a sign-off run
+folder, here for a run named r06::
+
+    make integration-tables BUILD_DIR=build/violane_rfr SIGNOFF_RUN=build/signoff/violane_rfr INTEGRATION_RUN=r06
+
+It builds the hand-off views, reruns the clock, hop and through-bus measurements and the view check,
+and writes the run's name into every table. A measurement or check that misses still gives its table,
+with the miss in it. The generated files are then committed with this note.
