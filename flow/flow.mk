@@ -4,16 +4,18 @@ BUILD_DIR    ?= build/$(DESIGN)
 NETLIST      ?= $(BUILD_DIR)/synth.v
 SDC_FILE     ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
+LAYOUT_SDC_FILE ?= constraints/layout.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
 KLAYOUT      ?= klayout
 
-export DESIGN BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE PLATFORM_DIR THREADS
+export DESIGN BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE LAYOUT_SDC_FILE PLATFORM_DIR THREADS
 
 STAGES      := floorplan place cts route eco final
 LIB         := $(FLOW_DIR)/lib
 BLOCK       := $(FLOW_DIR)/$(DESIGN)
 COMMON_TCL  := $(LIB)/read.tcl $(LIB)/reports.tcl $(BLOCK)/setup.tcl
+LAYOUT_SDC  := $(LAYOUT_SDC_FILE) $(SDC_FILE)
 LOG_DIR     := $(BUILD_DIR)/logs
 LEF_FILES    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -37,13 +39,13 @@ $(BUILD_DIR)/%.inputs: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILE) $(COMMON_TCL) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl \
+$(BUILD_DIR)/floorplan.inputs: $(NETLIST) $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl \
                                $(BLOCK)/floorplan.tcl $(BLOCK)/pins.tcl $(BLOCK)/pin_order.tcl $(BLOCK)/pdn.tcl
-$(BUILD_DIR)/place.inputs:     $(BUILD_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/place.tcl $(LIB)/scan.tcl
-$(BUILD_DIR)/cts.inputs:       $(BUILD_DIR)/place.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl
-$(BUILD_DIR)/route.inputs:     $(BUILD_DIR)/cts.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/route.tcl $(LIB)/eco.tcl
-$(BUILD_DIR)/eco.inputs:       $(BUILD_DIR)/route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_TCL) $(LIB)/eco.tcl $(BLOCK)/eco.tcl
-$(BUILD_DIR)/final.inputs:     $(BUILD_DIR)/eco.odb $(SDC_FILE) $(COMMON_TCL) $(LIB)/finish.tcl
+$(BUILD_DIR)/place.inputs:     $(BUILD_DIR)/floorplan.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/place.tcl $(LIB)/scan.tcl
+$(BUILD_DIR)/cts.inputs:       $(BUILD_DIR)/place.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl
+$(BUILD_DIR)/route.inputs:     $(BUILD_DIR)/cts.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/route.tcl $(LIB)/eco.tcl
+$(BUILD_DIR)/eco.inputs:       $(BUILD_DIR)/route.odb $(LAYOUT_SDC) $(SHIFT_SDC_FILE) $(COMMON_TCL) $(LIB)/eco.tcl $(BLOCK)/eco.tcl
+$(BUILD_DIR)/final.inputs:     $(BUILD_DIR)/eco.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/finish.tcl
 
 # STAGES
 SCRIPT_floorplan := $(LIB)/floorplan.tcl
@@ -59,7 +61,7 @@ $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).def): $(BUILD_DIR)/%.def: $(BUIL
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(LOG_DIR)
-	$(PNR) -exit $(SCRIPT_$*) > $(LOG_DIR)/$*.log 2>&1 || { tail -20 $(LOG_DIR)/$*.log; exit 1; }
+	STAGE_SDC_FILE=$(LAYOUT_SDC_FILE) $(PNR) -exit $(SCRIPT_$*) > $(LOG_DIR)/$*.log 2>&1 || { tail -20 $(LOG_DIR)/$*.log; exit 1; }
 
 # FINISH
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(LIB)/merge_gds.py $(LIB)/layout_options.py

@@ -78,13 +78,15 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 place_macro_registers
 
 # SCAN CHAINS
-# Stitched by location once every flop has its place.
+# Stitched by location once every flop has its legal place.
+detailed_placement
 scan_stitch
 
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+hold_port_buffers
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
 # LEGALIZE

@@ -17,7 +17,9 @@ proc read_timing_libraries {} {
 
 # Derates are set again after every read of the constraints, so a stage never times without them.
 proc read_constraints {{sdc ""}} {
-  if {$sdc eq ""} {
+  if {$sdc eq "" && [info exists ::env(STAGE_SDC_FILE)]} {
+    set sdc $::env(STAGE_SDC_FILE)
+  } elseif {$sdc eq ""} {
     set sdc $::env(SDC_FILE)
   }
   read_sdc $sdc
@@ -54,6 +56,9 @@ proc read_stage {name {sdc ""}} {
     set_propagated_clock [all_clocks]
   }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$name ne "floorplan"} {
+    hold_port_buffers
+  }
 }
 
 # Extracted wires reach the timer through a SPEF, as in any OpenROAD session.
@@ -100,4 +105,27 @@ proc to_um {value} {
 proc inst_area {inst} {
   set master [$inst getMaster]
   return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+
+# A port's own buffer is held against repair. Hold repair otherwise turns input buffers into delay
+# cells too weak for their wires, or puts a delay cell between the port and its buffer, and
+# sign-off wants a buffer on every port.
+proc hold_port_buffers {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    if {[$master getMTermCount] != 4 || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "ports: $held port buffers held"
+  return $held
 }

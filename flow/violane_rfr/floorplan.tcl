@@ -130,10 +130,14 @@ proc make_fence {name insts boxes} {
 }
 
 # Through-bus stations sit at the ends of the west and east columns, so the 577 wires between
-# them run down the columns and stay clear of the bank read wires in the centre.
+# them run down the columns and stay clear of the bank read wires in the centre. Each lane keeps
+# to the column under its own pins. With one fence of two boxes, global placement put every clock
+# gate in the west box, and the east lanes' gates were later pulled across the core.
+source $block_dir/pin_order.tcl
 set west_column [list $x0 [expr {$bank_x0 - $macro_halo}]]
 set east_column [list [expr {$bank_x1 + $macro_halo}] $x1]
 set column_width [expr {[lindex $west_column 1] - [lindex $west_column 0]}]
+set valid_index [lsearch -exact $pin_order(north) dma_n_valid]
 foreach station {north south} {
   set cells [find_insts "u_thru.*$station*"]
   set height [expr {[group_area $cells] / 2 / $column_width / $station_density}]
@@ -143,9 +147,23 @@ foreach station {north south} {
   } else {
     set band [list $y0 [expr {$y0 + $height}]]
   }
-  make_fence thru_$station $cells [list \
-    [list [lindex $west_column 0] [lindex $band 0] [lindex $west_column 1] [lindex $band 1]] \
-    [list [lindex $east_column 0] [lindex $band 0] [lindex $east_column 1] [lindex $band 1]]]
+  set west_cells {}
+  set east_cells {}
+  foreach inst $cells {
+    set index $valid_index
+    if {[regexp {g_lane\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> lane]} {
+      set index [lsearch -exact $pin_order(north) "dma_n_be\[[expr {8 * $lane}]\]"]
+    }
+    if {$index < $valid_index} {
+      lappend west_cells $inst
+    } else {
+      lappend east_cells $inst
+    }
+  }
+  make_fence thru_${station}_west $west_cells \
+    [list [list [lindex $west_column 0] [lindex $band 0] [lindex $west_column 1] [lindex $band 1]]]
+  make_fence thru_${station}_east $east_cells \
+    [list [list [lindex $east_column 0] [lindex $band 0] [lindex $east_column 1] [lindex $band 1]]]
 }
 
 # Crossbar stations and walkers at the centre, at equal flight to the four inner and four outer channels.

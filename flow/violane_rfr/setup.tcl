@@ -95,6 +95,8 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set cts_max_skew       30     ;# ps, the libraries' time unit
 set cts_wire_layer     M5
 set hold_margin        5      ;# ps, kept for flat timing at the top
+set slew_margin        10     ;# percent below the libraries' limits
+set cap_margin         10
 
 # ROUTING AND FINISH
 set route_threads      4
