@@ -696,7 +696,9 @@ Rates
    * - Requeue port
      - one frame a cycle
 
-The workload loses packets of 1 to 8 frames over at least 4,000 cycles, acks other packets at least once
-in 16 cycles, sends at least one beat in 4 cycles and keeps ``rq_ready`` at 1. Every lost packet costs
-two decision stage events (loss, release), so a run made only of one-frame packets walks at about 500
-descriptors per 1000 cycles.
+The sustained walk rate holds while a loss of an already recorded packet of 1 to 8 frames waits at the
+loss port in every cycle, with one send beat every 4 cycles, an ack of another packet every 16 cycles
+and ``rq_ready`` at 1. When the loss port runs dry the walkers soon run out of lists, so a workload
+whose losses come only from packets sent in the same window also measures its own supply. Every lost
+packet costs two decision stage events (loss, release), so a run made only of one-frame packets walks at
+about 500 descriptors per 1000 cycles.

@@ -114,9 +114,12 @@ module violane_rfr_tb;
   );
 
   // RANDOM NUMBERS
-  // Own generators keep a seed's run the same in every simulator.
-  longint unsigned rng_state = 64'h9E3779B97F4A7C15;
-  longint unsigned dma_state = 64'hD1B54A32D192ED03;
+  // Own generators keep a seed's run the same in every simulator. The port drivers draw from one of
+  // their own, because they run on the same edge as the test's processes and simulators order those
+  // differently.
+  longint unsigned rng_state   = 64'h9E3779B97F4A7C15;
+  longint unsigned dma_state   = 64'hD1B54A32D192ED03;
+  longint unsigned drive_state = 64'hA0761D6478BD642F;
 
   function automatic longint unsigned step(inout longint unsigned x);
     x = x ^ (x << 13);
@@ -135,6 +138,7 @@ module violane_rfr_tb;
 
   // RUN STATE
   string   test_name   = "workload";
+  string   bad_case    = "";    // planted bad input of a check, never set by a listed run
   int      seed        = 1;
   longint  cycle       = 0;
   int      errors      = 0;
@@ -144,6 +148,17 @@ module violane_rfr_tb;
   longint  reset_fall  = -1;
   longint  reset_rise  = -1;
   rfr_model model;
+
+  // SUSTAINED WINDOW COUNTS
+  localparam int RECORD_MARGIN = 64;  // cycles from a last beat to the packet's loss, at the least
+
+  bit     sustained_on      = 1'b0;
+  longint sustained_count   = 0;  // requeue transfers
+  longint sustained_beats   = 0;  // send beats
+  longint sustained_acks    = 0;
+  longint sustained_starved = 0;  // cycles with no loss waiting at the port
+  longint sustained_stalled = 0;  // cycles with a send beat refused
+  longint sustained_young   = 0;  // losses taken within RECORD_MARGIN of their packet's last beat
 
   task automatic fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -163,6 +178,7 @@ module violane_rfr_tb;
   int       sent_delay  [NUM_SLOTS];
   longint   loss_edge   [NUM_SLOTS];
   longint   ack_edge    [NUM_SLOTS];
+  longint   last_beat_edge [NUM_SLOTS];
 
   localparam int ACT_NONE = 0;
   localparam int ACT_LOSE = 1;
@@ -177,6 +193,7 @@ module violane_rfr_tb;
       sent_delay[s]  = 0;
       loss_edge[s]   = -1;
       ack_edge[s]    = -1;
+      last_beat_edge[s] = -1;
     end
   end
 
@@ -333,7 +350,7 @@ module violane_rfr_tb;
       loss_valid = 1'b0;
       if (!core_hold && loss_queue.size() > 0 && cycle + 1 >= loss_queue[0].due) begin
         loss_valid = 1'b1;
-        loss_data  = {18'(random32()), loss_queue[0].gen, loss_queue[0].slot};
+        loss_data  = {18'(step(drive_state)), loss_queue[0].gen, loss_queue[0].slot};
       end
     end
     if (core_hold) loss_valid = 1'b0;
@@ -344,7 +361,7 @@ module violane_rfr_tb;
       ack_valid = 1'b0;
       if (!core_hold && ack_queue.size() > 0 && cycle + 1 >= ack_queue[0].due) begin
         ack_valid = 1'b1;
-        ack_data  = {18'(random32()), ack_queue[0].gen, ack_queue[0].slot};
+        ack_data  = {18'(step(drive_state)), ack_queue[0].gen, ack_queue[0].slot};
         ack_shown = cycle + 1;
       end
     end
@@ -353,7 +370,7 @@ module violane_rfr_tb;
     // requeue ready
     case (rq_mode)
       RQ_ALWAYS:  rq_ready = 1'b1;
-      RQ_RANDOM:  rq_ready = pick(0, 99) < rq_percent;
+      RQ_RANDOM:  rq_ready = int'(step(drive_state) % 100) < rq_percent;
       RQ_PATTERN: rq_ready = ((cycle % 7) == 1) || ((cycle % 7) == 4) || ((cycle % 7) == 5);
       default:    rq_ready = 1'b0;
     endcase
@@ -453,6 +470,7 @@ module violane_rfr_tb;
         rfr_packet p;
         p = snd_packets.pop_front();
         model.send(p);
+        last_beat_edge[p.slot] = cycle;
         if (sent_action[p.slot] == ACT_LOSE) queue_loss(p.slot, p.gen, cycle + 1 + sent_delay[p.slot]);
         if (sent_action[p.slot] == ACT_ACK) queue_ack(p.slot, p.gen, cycle + 1 + sent_delay[p.slot]);
       end
@@ -483,6 +501,7 @@ module violane_rfr_tb;
       port_event_t e;
       e = loss_queue.pop_front();
       loss_fired = 1'b1;
+      if (sustained_on && cycle - last_beat_edge[e.slot] < RECORD_MARGIN) sustained_young++;
       if (model.loss(e.slot, e.gen)) killed_slot[e.slot] = 1'b0;
       loss_edge[e.slot] = cycle;
       if (model.current[e.slot] != null && model.current[e.slot].gen == e.gen) slot_busy[e.slot] = 0;
@@ -848,7 +867,7 @@ module violane_rfr_tb;
     end
   end
 
-  task automatic test_workload();
+  task automatic send_fed_window();
     rfr_packet fill[$];
     rfr_packet acked[$];
     rfr_packet p;
@@ -962,7 +981,7 @@ module violane_rfr_tb;
              rq_window_count, window_beats, window_acks, window_stalled);
     $display("workload: %0d packets waiting at the loss port at the window start and %0d at its end, %0d cycles with none",
              backlog_start, backlog_end, window_starved);
-    $display("FIGURE walks_per_kcycle %0d", rq_window_count * 1000 / WINDOW_CYCLES);
+    $display("FIGURE walks_per_kcycle_send_fed %0d", rq_window_count * 1000 / WINDOW_CYCLES);
     $display("FIGURE walks_per_kcycle_backlogged %0d", rq_early_count);
     $display("FIGURE send_beats_per_kcycle_workload %0d", window_beats * 1000 / WINDOW_CYCLES);
     $display("workload: %0d acks late, %0d packets LIVE at the window end", window_late, live_end);
@@ -971,6 +990,126 @@ module violane_rfr_tb;
     $display("FIGURE loss_port_idle_cycles %0d", window_starved);
     $display("FIGURE ack_delay_max %0d", ack_delay_max);
     $display("FIGURE ack_wait_max %0d", ack_wait_max);
+  endtask
+
+  // SUSTAINED WINDOW
+  // Every loss of the window is of a packet recorded well before, and the whole backlog is queued at
+  // once, so a loss waits at the port in every cycle and the figure measures the walk alone. Sends go
+  // on at one beat every 4 cycles and acks of other packets at one every 16 cycles. The descriptor
+  // pool limits the window: the backlog must outlast the window less what the sends add to it.
+  localparam int SUSTAINED_LOST     = 1200;  // descriptors of the lost backlog
+  localparam int SUSTAINED_WARMUP   = 100;
+  localparam int SUSTAINED_CYCLES   = 1200;
+  localparam int SUSTAINED_SEND_GAP = 4;
+
+  always @(posedge clk) begin
+    if (sustained_on) begin
+      if (rq_valid === 1'b1 && rq_ready === 1'b1) sustained_count++;
+      if (snd_valid === 1'b1 && snd_ready === 1'b1) sustained_beats++;
+      if (snd_valid === 1'b1 && snd_ready !== 1'b1) sustained_stalled++;
+      if (ack_valid === 1'b1 && ack_ready === 1'b1) sustained_acks++;
+      if (loss_valid !== 1'b1) sustained_starved++;
+    end
+  end
+
+  task automatic sustained_window();
+    rfr_packet lost[$];
+    rfr_packet acked[$];
+    rfr_packet p;
+    int        slot;
+    int        descriptors;
+    int        backlog;
+    longint    losses_start;
+    longint    window_start;
+    longint    next_ack;
+    bit        done;
+
+    // backlog and acked packets
+    backlog = (bad_case == "loss_port_starved") ? SUSTAINED_LOST / 4 : SUSTAINED_LOST;
+    snd_gap = 1;
+    descriptors = 0;
+    while (descriptors < backlog) begin
+      p = make_packet(take_slot(), pick(1, 8), STYLE_LOST);
+      queue_packet(p, ACT_NONE, 0);
+      lost.push_back(p);
+      descriptors += p.frames.size();
+    end
+    while (acked.size() < (SUSTAINED_WARMUP + SUSTAINED_CYCLES) / ACK_SPACING + 4) begin
+      p = make_packet(take_slot(), pick(1, 8), STYLE_ACKED);
+      queue_packet(p, ACT_NONE, 0);
+      acked.push_back(p);
+    end
+    wait_sent(10000, "sustained backlog");
+    wait_cycles(RECORD_MARGIN);
+
+    // window
+    losses_start = cycle + 1;
+    window_start = losses_start + SUSTAINED_WARMUP;
+    foreach (lost[i]) queue_loss(lost[i].slot, lost[i].gen, losses_start);
+    snd_gap  = SUSTAINED_SEND_GAP;
+    next_ack = losses_start;
+    done     = 1'b0;
+    fork
+      // builder
+      while (!done) begin
+        if (snd_beats.size() < SEND_AHEAD) begin
+          slot = take_walked_slot();
+          if (slot >= 0) begin
+            p = make_packet(slot, pick(1, 8), STYLE_LOST);
+            queue_packet(p, ACT_LOSE, RECORD_MARGIN);
+          end
+        end
+        wait_cycles(1);
+      end
+
+      // acks of other packets, 16 cycles from one acceptance to the next
+      while (!done) begin
+        if (cycle + 1 >= next_ack && acked.size() > 0) begin
+          automatic rfr_packet target = acked.pop_front();
+          queue_ack(target.slot, target.gen, cycle + 1);
+          while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
+          next_ack = ack_edge[target.slot] + ACK_SPACING;
+        end else begin
+          wait_cycles(1);
+        end
+      end
+
+      begin
+        while (cycle + 1 < window_start) @(negedge clk);
+        sustained_on = 1'b1;
+        while (cycle + 1 < window_start + SUSTAINED_CYCLES) @(negedge clk);
+        sustained_on = 1'b0;
+        backlog = loss_queue.size();
+        done = 1'b1;
+      end
+    join
+
+    snd_gap = 1;
+    foreach (acked[i]) begin
+      if (model.current[acked[i].slot] == acked[i]) queue_ack(acked[i].slot, acked[i].gen, cycle + 1);
+    end
+    drain(30000, "sustained window");
+    $display("sustained: losses from cycle %0d, window of %0d cycles from cycle %0d, %0d losses still waiting at its end",
+             losses_start, SUSTAINED_CYCLES, window_start, backlog);
+    $display("sustained: %0d frames requeued, %0d send beats, %0d acks, %0d cycles of refused beats in the window",
+             sustained_count, sustained_beats, sustained_acks, sustained_stalled);
+    $display("FIGURE walks_per_kcycle %0d", sustained_count * 1000 / SUSTAINED_CYCLES);
+    $display("FIGURE loss_port_starved_cycles %0d", sustained_starved);
+    $display("FIGURE send_beats_per_kcycle_sustained %0d", sustained_beats * 1000 / SUSTAINED_CYCLES);
+    $display("FIGURE acks_per_kcycle_sustained %0d", sustained_acks * 1000 / SUSTAINED_CYCLES);
+    if (sustained_starved > 0) begin
+      fail($sformatf("sustained window: no loss waited at the loss port in %0d cycles, so the walk figure measures its supply",
+                     sustained_starved));
+    end
+    if (sustained_young > 0) begin
+      fail($sformatf("sustained window: %0d losses were taken within %0d cycles of their packet's last beat",
+                     sustained_young, RECORD_MARGIN));
+    end
+  endtask
+
+  task automatic test_workload();
+    send_fed_window();
+    sustained_window();
   endtask
 
   // R1: EVERY PACKET LOST, NO ACKS
@@ -2038,9 +2177,11 @@ module violane_rfr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("bad=%s", bad_case));
     void'($value$plusargs("period_ns=%f", clk_period));
     rng_state = rng_state ^ (64'(seed) * 64'h2545F4914F6CDD1D);
     dma_state = dma_state ^ (64'(seed) << 7);
+    drive_state = drive_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
     for (int i = 0; i < 4; i++) void'(random32());
     pclk_phase = real'(pick(0, 999)) / 100.0;
     model = new();
