@@ -358,6 +358,79 @@ module rfr_probe;
     loss_selected <= {loss_selected[1:0], sel_loss};
   end
 
+  // WALKER TAIL
+  // A hop is asked for only while the walker queue will keep its tail entry free, and nothing but the
+  // hop's own return can fill the tail, so every return, retry or frame, finds the tail empty.
+  always @(posedge clk) begin
+    for (int w = 0; w < WALKERS; w++) begin
+      if (returned[w] && tail_valid[w]) begin
+        $display("BENCH FAIL probe cycle %0d: walker %0d got a return with its queue tail full", violane_rfr_tb.cycle, w);
+        violane_rfr_tb.errors++;
+      end
+    end
+  end
+
+  // CASE PREMISES
+  // Two directed cases rest on conditions inside the design that the ports do not show: the walkers
+  // of bank_walks_and_sends must read the chosen bank, and the open of open_after_retire must find
+  // the row's advance still queued.
+  wire                     open_c     = violane_rfr_tb.dut.u_frame.u_stab.open_c;
+  wire [3:0]               advq_live  = violane_rfr_tb.dut.u_frame.u_stab.advq_live;
+  wire [1:0]               advq_rd    = violane_rfr_tb.dut.u_frame.u_stab.advq_rd;
+  wire [2:0]               advq_count = violane_rfr_tb.dut.u_frame.u_stab.advq_count;
+  ack_advance_t [3:0]      advq_op;
+  stab_cmd_t               cmd_q;
+
+  assign advq_op = violane_rfr_tb.dut.u_frame.u_stab.advq_op;
+  assign cmd_q   = violane_rfr_tb.dut.u_frame.u_stab.cmd_q;
+
+  int     target_last   = -1;
+  longint target_walks  = 0;
+  longint other_walks   = 0;
+  longint target_writes = 0;
+  bit     open_last     = 1'b0;
+  longint open_dropped  = 0;
+
+  always @(posedge clk) begin
+    int target;
+    target = violane_rfr_tb.walk_target_bank;
+    if (target >= 0) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (walk_issue[b] && b == target) target_walks++;
+        if (walk_issue[b] && b != target) other_walks++;
+      end
+      if (write_issue[target]) target_writes++;
+    end
+    if (target_last >= 0 && target != target_last) begin
+      $display("PROBE bank_walks_and_sends bank %0d: %0d walker reads in the bank, %0d in others, %0d send writes in the bank",
+               target_last, target_walks, other_walks, target_writes);
+      if (target_walks < 9 * other_walks || target_writes == 0) begin
+        $display("BENCH FAIL probe: the walkers of bank_walks_and_sends did not read bank %0d alone", target_last);
+        violane_rfr_tb.errors++;
+      end
+      target_walks  = 0;
+      other_walks   = 0;
+      target_writes = 0;
+    end
+    target_last = target;
+
+    if (violane_rfr_tb.open_case_on && open_c) begin
+      for (int k = 0; k < 4; k++) begin
+        automatic logic [1:0] index = advq_rd + 2'(k);
+        if (k < int'(advq_count) && advq_live[index] && advq_op[index].handle == cmd_q.handle) open_dropped++;
+      end
+    end
+    if (open_last && !violane_rfr_tb.open_case_on) begin
+      $display("PROBE open_after_retire: the open dropped %0d queued advances of its row", open_dropped);
+      if (open_dropped == 0) begin
+        $display("BENCH FAIL probe: the open of open_after_retire found no advance of its row in the queue");
+        violane_rfr_tb.errors++;
+      end
+      open_dropped = 0;
+    end
+    open_last = violane_rfr_tb.open_case_on;
+  end
+
 endmodule
 
 bind violane_rfr_tb rfr_probe u_probe ();

@@ -266,6 +266,7 @@ module violane_rfr_tb;
   longint     snd_last_edge  = -1;
   longint     snd_stall   = 0;
   longint     snd_stall_max = 0;
+  longint     snd_packets_started = 0;  // first beats accepted since the last core reset
 
   task automatic queue_packet(rfr_packet p, int action, int delay);
     send_beat_t b;
@@ -420,6 +421,7 @@ module violane_rfr_tb;
     if (rst_n === 1'b0 && reset_fall < 0) begin
       reset_fall = cycle;
       reset_rise = -1;
+      snd_packets_started = 0;
       if (model != null) model.reset();
       killed_slot = '0;
     end
@@ -464,6 +466,7 @@ module violane_rfr_tb;
       snd_fired = 1'b1;
       snd_next = cycle + snd_gap;
       snd_beats_done++;
+      if (b.first) snd_packets_started++;
       if (snd_first_edge < 0) snd_first_edge = cycle;
       snd_last_edge = cycle;
       if (b.last) begin
@@ -1188,12 +1191,69 @@ module violane_rfr_tb;
     pool_whole("pool whole after ack races");
   endtask
 
+  // BANK WALKS AND SENDS
+  // Every walker reads one bank while a round of four-frame packets, one into each bank, is sent.
+  // The bank must still give its send writes a slot, so the round goes through with short stalls.
+  // While every bank has room the packets take the banks in turn from reset, so the case runs first
+  // in its run and knows the bank of each packet.
+  localparam int BANK_LISTS      = 16;  // eight-frame lists in each bank
+  localparam int BANK_STALL_MAX  = 8;   // cycles a beat of the round may wait
+
+  int walk_target_bank = -1;  // bank that the walkers are meant to read, for the probe of our own runs
+
+  task automatic bank_walks_and_sends();
+    rfr_packet in_bank[NUM_BANKS][$];
+    rfr_packet round[$];
+    rfr_packet p;
+    longint    start;
+
+    $display("case bank_walks_and_sends");
+    if (snd_packets_started != 0) fail("bank_walks_and_sends: packets were sent before the case, so their banks are unknown");
+    rq_mode = RQ_ALWAYS;
+    snd_gap = 1;
+    for (int i = 0; i < BANK_LISTS * NUM_BANKS; i++) begin
+      p = make_packet(take_slot(), 8, STYLE_LOST);
+      queue_packet(p, ACT_NONE, 0);
+      in_bank[i % NUM_BANKS].push_back(p);
+    end
+    wait_sent(5000, "bank lists");
+    wait_cycles(20);
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      walk_target_bank = b;
+      foreach (in_bank[b][i]) queue_loss(in_bank[b][i].slot, in_bank[b][i].gen, cycle + 1);
+      wait_cycles(24);
+      round.delete();
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        p = make_packet(take_slot(), 4, STYLE_PLAIN);
+        queue_packet(p, ACT_NONE, 0);
+        round.push_back(p);
+      end
+      start = cycle;
+      snd_stall_max = 0;
+      wait_sent(2000, "bank round");
+      $display("bank_walks_and_sends: bank %0d walked, round sent in %0d cycles, longest refused beat %0d cycles",
+               b, cycle - start, snd_stall_max);
+      if (snd_stall_max > BANK_STALL_MAX) begin
+        fail($sformatf("bank_walks_and_sends: a send beat waited %0d cycles while the walkers read bank %0d",
+                       snd_stall_max, b));
+      end
+      drain(5000, "bank walks", 40);
+      walk_target_bank = -1;
+      foreach (round[k]) queue_ack(round[k].slot, round[k].gen, cycle + 1);
+      drain(5000, "bank round acks", 40);
+    end
+    snd_stall_max = 0;
+  endtask
+
   // R3, R6: RATES
   task automatic test_rates();
     rfr_packet batch[$];
     rfr_packet p;
     longint    beats;
     longint    first;
+
+    bank_walks_and_sends();
 
     // send rate, 8 and 32 frames
     for (int size = 8; size <= 32; size += 24) begin
@@ -1377,6 +1437,8 @@ module violane_rfr_tb;
     d.value  = 62'(value);
     return d;
   endfunction
+
+  bit open_case_on = 1'b0;  // for the probe of our own runs
 
   // R7, R8, C2, C4, C5, C6: DEDUP
   task automatic test_dedup();
@@ -1609,6 +1671,54 @@ module violane_rfr_tb;
     settle();
     expect_row(94);
 
+    // OPEN AFTER RETIRE
+    // Walked frames on even rows look up the even macro in every cycle, so an advance of row 120 waits
+    // in the queue. The next packet of the acked slot waits in the skid buffer until the slot
+    // retires, and the open is written as soon as fillers behind it are taken. It must drop the
+    // advance that still waits.
+    $display("case open_after_retire");
+    target = stream_packet(take_slot(), 120, 1, 100);
+    send_and_wait(target, ACT_NONE, 0);
+    wait_cycles(20);
+    flows.delete();
+    for (int i = 0; i < 40; i++) begin
+      p = make_packet(take_slot(), 0, STYLE_PLAIN);
+      for (int j = 0; j < MAX_FRAMES; j++) p.frames.push_back(stream_frame(300 + 2 * ((i + j) % 8), 4000 + 100 * j, 100, 0));
+      queue_packet(p, ACT_NONE, 0);
+      flows.push_back(p);
+    end
+    wait_sent(10000, "long lookup backlog");
+    wait_cycles(20);
+    rq_mode = RQ_NEVER;
+    foreach (flows[i]) queue_loss(flows[i].slot, flows[i].gen, cycle + 1);
+    wait_cycles(300);
+    previous = rq_count;
+    rq_mode  = RQ_ALWAYS;
+    while (rq_count - previous < 16) @(negedge clk);
+    open_case_on = 1'b1;
+    ack_packet(target);
+    while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
+    first_edge = cycle;
+    closers.delete();
+    p = make_packet(target.slot, 1, STYLE_PLAIN);
+    queue_packet(p, ACT_NONE, 0);
+    closers.push_back(p);
+    for (int i = 0; i < 3; i++) begin
+      p = make_packet(take_slot(), 1, STYLE_PLAIN);
+      queue_packet(p, ACT_NONE, 0);
+      closers.push_back(p);
+    end
+    wait_sent(3000, "open after retire");
+    stab_command(3, 120);
+    model.open(120);
+    open_case_on = 1'b0;
+    $display("open_after_retire: slot retired within %0d cycles of the ack, row opened %0d cycles after the ack, %0d frames requeued by then",
+             last_beat_edge[closers[3].slot] - first_edge, cycle - first_edge, rq_count - previous);
+    foreach (closers[i]) ack_packet(closers[i]);
+    drain(20000, "open after retire");
+    settle();
+    expect_row(120);
+
     // handle reuse: open clears the row, its side range and flow-control value
     ack_frame(60, 0, 500);
     ack_frame(60, 700, 100);
@@ -1707,6 +1817,41 @@ module violane_rfr_tb;
       fail($sformatf("release_then_ack: ack %0d cycles after the loss left EVENT_STALE +%0d and ack_off %0d of %0d",
                      ack_edge[target.slot] - loss_edge[target.slot], stale_after - stale_before, row.ack_off, full));
     end
+  endtask
+
+  // Loses two one-frame packets on consecutive edges at the given phase and returns the cycles from
+  // the first loss until a filler behind the next packet of one of the two slots is taken.
+  task automatic retire_trial(int phase, bit second_slot, output longint seen);
+    rfr_packet first;
+    rfr_packet second;
+    rfr_packet held;
+    rfr_packet fillers[$];
+    rfr_packet p;
+    longint    start;
+    first  = make_packet(take_slot(), 1, STYLE_PLAIN);
+    second = make_packet(take_slot(), 1, STYLE_PLAIN);
+    queue_packet(first, ACT_NONE, 0);
+    queue_packet(second, ACT_NONE, 0);
+    wait_sent(2000, "retire order");
+    wait_cycles(40);
+    while (cycle % 8 != phase) @(negedge clk);
+    start = cycle + 1;
+    queue_loss(first.slot, first.gen, start);
+    queue_loss(second.slot, second.gen, start);
+    while (loss_queue.size() > 0 || loss_valid === 1'b1) @(negedge clk);
+    held = make_packet(second_slot ? second.slot : first.slot, 1, STYLE_PLAIN);
+    queue_packet(held, ACT_NONE, 0);
+    // The skid buffer holds three beats, so the last filler waits until the held packet leaves.
+    for (int i = 0; i < 3; i++) begin
+      p = make_packet(take_slot(), 1, STYLE_PLAIN);
+      queue_packet(p, ACT_NONE, 0);
+      fillers.push_back(p);
+    end
+    wait_sent(2000, "retire order");
+    seen = last_beat_edge[fillers[2].slot] - start;
+    ack_packet(held);
+    foreach (fillers[i]) ack_packet(fillers[i]);
+    drain(3000, "retire order", 40);
   endtask
 
   task automatic test_slots();
@@ -1858,6 +2003,24 @@ module violane_rfr_tb;
     end
     $display("release_then_ack: %0d acks found the walk, %0d found the release decided", release_walk, release_stale);
     if (release_walk == 0 || release_stale == 0) fail("release_then_ack: the acks did not reach both sides of the release");
+
+    // RETIRE ORDER
+    // Two one-frame lists lost back to back are released on consecutive edges into an idle reclaim,
+    // and must retire in that order, at most two cycles apart. Each retire is timed in a run of its
+    // own on the same phase of eight cycles, by the next packet of its slot held in the skid buffer.
+    $display("case retire_order");
+    for (int phase = 0; phase < 8; phase++) begin
+      longint first_retire;
+      longint second_retire;
+      retire_trial(phase, 0, first_retire);
+      retire_trial(phase, 1, second_retire);
+      $display("retire_order: phase %0d, second list retired %0d cycles after the first", phase,
+               second_retire - first_retire);
+      if (second_retire < first_retire || second_retire > first_retire + 2) begin
+        fail($sformatf("retire_order: in phase %0d the second list retired %0d cycles after the first",
+                       phase, second_retire - first_retire));
+      end
+    end
     pool_whole("pool whole after slot reuse");
   endtask
 
