@@ -531,6 +531,25 @@ module violane_rfr_tb;
   a_thru_beat:  assert property (thru_beat);
   a_kill:       assert property (no_frame_after_kill);
 
+  // apb_penable is not read by the design, so completion outside an access phase is checked here.
+  // The check rests while an APB reset and its three synchronizer edges last, because a reset
+  // abandons the transfer in progress.
+  int apb_settled = 0;  // pclk cycles since presetn rose
+  bit apb_checked = 1'b0;
+
+  always @(negedge pclk) begin
+    apb_settled = (presetn === 1'b1) ? apb_settled + 1 : 0;
+    apb_checked = core_live && apb_settled > 4;
+  end
+
+  property ready_in_access;
+    @(posedge pclk) disable iff (!apb_checked)
+      apb_pready |-> apb_psel && apb_penable;
+  endproperty
+
+  a_apb_ready: assert property (ready_in_access)
+    else $error("apb_pready is 1 outside an access phase (psel %b, penable %b)", apb_psel, apb_penable);
+
   // APB MASTER
   bit apb_abort     = 1'b0;
   bit apb_immediate = 1'b0;  // start in the current pclk cycle
@@ -569,6 +588,61 @@ module violane_rfr_tb;
     if (!apb_abort && error === 1'b1 && !write && rdata !== '0) begin
       fail($sformatf("APB read of 0x%03h ended in error with data %h", address, rdata));
     end
+  endtask
+
+  // Transfers whose setup phase follows the previous access phase with no idle cycle between.
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+  } apb_transfer_t;
+
+  apb_transfer_t apb_plan[$];
+
+  task automatic plan_transfer(bit write, logic [11:0] address, logic [31:0] wdata);
+    apb_transfer_t t;
+    t.write   = write;
+    t.address = address;
+    t.wdata   = wdata;
+    t.rdata   = '0;
+    t.error   = 1'b1;
+    t.waits   = 0;
+    apb_plan.push_back(t);
+  endtask
+
+  task automatic apb_back_to_back();
+    apb_transfer_t t;
+    @(negedge pclk);
+    for (int i = 0; i < apb_plan.size(); i++) begin
+      t = apb_plan[i];
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = t.write;
+      apb_paddr   = t.address;
+      apb_pwdata  = t.wdata;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) begin
+          t.rdata = apb_prdata;
+          t.error = apb_pslverr;
+          break;
+        end
+        t.waits++;
+        if (t.waits > APB_LIMIT) begin
+          fail($sformatf("APB access to 0x%03h in a back-to-back run never completed", t.address));
+          break;
+        end
+      end
+      apb_plan[i] = t;
+      @(negedge pclk);
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, output bit error);
@@ -2070,6 +2144,50 @@ module violane_rfr_tb;
     expect_read(REG_WALKER_ENABLE, MASK_RESET, "WALKER_ENABLE after all ones");
     expect_write(REG_WALKER_ENABLE, 32'h15, 1'b0, "WALKER_ENABLE");
     expect_read(REG_WALKER_ENABLE, 32'h15, "WALKER_ENABLE");
+
+    // back to back, with and without wait states
+    apb_plan.delete();
+    plan_transfer(1'b0, REG_ID, '0);
+    plan_transfer(1'b1, REG_WALKER_ENABLE, 32'h2A);
+    plan_transfer(1'b0, REG_WALKER_ENABLE, '0);
+    plan_transfer(1'b0, REG_NUM_WALKERS, '0);
+    plan_transfer(1'b1, REG_STAB_DATA0 + 12'h4, 32'h1234_5678);
+    plan_transfer(1'b0, REG_STAB_DATA0 + 12'h4, '0);
+    plan_transfer(1'b0, 12'h054, '0);
+    plan_transfer(1'b1, REG_ID, 32'h1);
+    plan_transfer(1'b0, REG_STATUS, '0);
+    plan_transfer(1'b0, REG_LOSS_ACCEPTED, '0);
+    plan_transfer(1'b1, REG_WALKER_ENABLE, 32'h15);
+    plan_transfer(1'b0, REG_ID, '0);
+    apb_back_to_back();
+    begin
+      automatic logic [31:0] want_data [12] = '{ID_VALUE, 32'h0, 32'h2A, 32'(WALKERS), 32'h0, 32'h1234_5678, 32'h0,
+                                                32'h0, 32'h1, 32'h0, 32'h0, ID_VALUE};
+      automatic bit          want_error [12] = '{0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0};
+      automatic bit          want_waits [12] = '{0, 1, 1, 0, 1, 1, 0, 0, 0, 1, 1, 0};
+      foreach (apb_plan[i]) begin
+        if (apb_plan[i].rdata !== want_data[i] || apb_plan[i].error !== want_error[i]
+            || (apb_plan[i].waits > 0) != want_waits[i]) begin
+          fail($sformatf("back-to-back transfer %0d to 0x%03h: data %h, pslverr %b, %0d waits", i,
+                         apb_plan[i].address, apb_plan[i].rdata, apb_plan[i].error, apb_plan[i].waits));
+        end
+      end
+    end
+
+    // Planted bad input of the completion check: the master leaves a transfer during its wait states.
+    if (bad_case == "apb_abandoned_transfer") begin
+      @(negedge pclk);
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = REG_WALKER_ENABLE;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      @(negedge pclk);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      repeat (APB_LIMIT) @(negedge pclk);
+    end
 
     // stream table access
     for (int i = 0; i < 4; i++) expect_write(REG_STAB_DATA0 + 12'(4 * i), 32'hA5A5_0000 + 32'(i), 1'b0, "STAB_DATA");
