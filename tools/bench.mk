@@ -9,14 +9,18 @@ BENCH_TB     := $(shell python3 -c "import json; print(' '.join(json.load(open('
 BENCH_MODELS := $(wildcard tests/models/*.sv)
 BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
-.PHONY: bench bench-verilator bench-poppy
+# The probe reaches inside the design, so only these runs compile it. Sign-off
+# builds the bench from design.json alone, without it.
+BENCH_PROBE  := tb/rfr_probe.sv
+
+.PHONY: bench bench-verilator bench-poppy bench-bad bench-mutants
 
 bench: bench-verilator bench-poppy
 
 # VERILATOR
-$(BENCH_DIR)/verilator/violane_rfr_tb: $(BENCH_SOURCES)
+$(BENCH_DIR)/verilator/violane_rfr_tb: $(BENCH_SOURCES) $(BENCH_PROBE)
 	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module violane_rfr_tb -Mdir $(BENCH_DIR)/verilator -o violane_rfr_tb $(BENCH_SOURCES)
+	  --top-module violane_rfr_tb -Mdir $(BENCH_DIR)/verilator -o violane_rfr_tb $(BENCH_SOURCES) $(BENCH_PROBE)
 
 bench-verilator: $(addprefix bench-verilator-,$(BENCH_TESTS))
 
@@ -27,9 +31,9 @@ bench-verilator-%: $(BENCH_DIR)/verilator/violane_rfr_tb
 	  || { grep 'BENCH FAIL' $(BENCH_DIR)/verilator-$*.log | head -n 20; exit 1; }
 
 # POPPY, FOUR-STATE
-$(BENCH_DIR)/poppy.f: $(BENCH_SOURCES)
+$(BENCH_DIR)/poppy.f: $(BENCH_SOURCES) $(BENCH_PROBE)
 	@mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(BENCH_SOURCES) > $@
+	printf '%s\n' $(BENCH_SOURCES) $(BENCH_PROBE) > $@
 
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_TESTS))
 
@@ -39,3 +43,42 @@ bench-poppy-%: $(BENCH_DIR)/poppy.f
 	  grep '^FIGURE' $(BENCH_DIR)/poppy-$*.log; \
 	  tail -n 1 $(BENCH_DIR)/poppy-$*.log | grep -qx 'BENCH PASS' \
 	  || { grep 'BENCH FAIL\|rror' $(BENCH_DIR)/poppy-$*.log | head -n 20; exit 1; }
+
+# PLANTED BAD INPUTS
+# Each case file names its run on a 'Run:' line, with the plusargs in
+# parentheses, and the message of the check on a 'Fails with:' line. The
+# target passes only when that run fails with that message.
+BENCH_BAD := loss_port_starved apb_abandoned_transfer
+
+bench-bad: $(addprefix bench-bad-,$(BENCH_BAD))
+
+bench-bad-%: $(BENCH_DIR)/verilator/violane_rfr_tb tests/cases/%.txt
+	args=$$(sed -n 's/^Run: [a-z]* (\(.*\))$$/\1/p' tests/cases/$*.txt); \
+	  message=$$(sed -n 's/^Fails with: //p' tests/cases/$*.txt); \
+	  test -n "$$args" && test -n "$$message" || { echo "tests/cases/$*.txt has no Run or Fails with line"; exit 1; }; \
+	  $< $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/bad-$*.log 2>&1; \
+	  if grep -v '^- ' $(BENCH_DIR)/bad-$*.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "$*: the run passed"; exit 1; fi; \
+	  grep -F "$$message" $(BENCH_DIR)/bad-$*.log || { echo "$*: the run failed without the expected message"; exit 1; }
+
+# MUTANT COPIES
+# Each patch plants one mutant in a copy of the RTL under the build folder,
+# and the run on its 'Run:' line must fail with the message on its 'Fails
+# with:' line. The copy is built like the sign-off bench, without the probe.
+BENCH_MUTANTS := $(basename $(notdir $(wildcard tests/cases/mutants/*.patch)))
+
+bench-mutants: $(addprefix bench-mutant-,$(BENCH_MUTANTS))
+
+bench-mutant-%: tests/cases/mutants/%.patch $(BENCH_SOURCES)
+	rm -rf $(BENCH_DIR)/mutant-$*
+	mkdir -p $(BENCH_DIR)/mutant-$*
+	cp -r rtl $(BENCH_DIR)/mutant-$*/
+	patch -s -p1 -d $(BENCH_DIR)/mutant-$* < $<
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module violane_rfr_tb -Mdir $(BENCH_DIR)/mutant-$*/obj -o bench \
+	  $(BENCH_MODELS) $(addprefix $(BENCH_DIR)/mutant-$*/,$(BENCH_RTL)) $(BENCH_TB) > $(BENCH_DIR)/mutant-$*/build.log 2>&1
+	args=$$(sed -n 's/^Run: [a-z]* (\(.*\))$$/\1/p' $<); \
+	  message=$$(sed -n 's/^Fails with: //p' $<); \
+	  test -n "$$args" && test -n "$$message" || { echo "$< has no Run or Fails with line"; exit 1; }; \
+	  $(BENCH_DIR)/mutant-$*/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/mutant-$*/run.log 2>&1; \
+	  if grep -v '^- ' $(BENCH_DIR)/mutant-$*/run.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "$*: the run passed"; exit 1; fi; \
+	  grep -F "$$message" $(BENCH_DIR)/mutant-$*/run.log || { echo "$*: the run failed without the expected message"; exit 1; }
