@@ -16,6 +16,7 @@ foreach region [$block getRegions] {
 
 source $block_dir/clock.tcl
 scan_reorder
+scan_enable_retile
 write_chains $build_dir/scan_chains.txt
 
 # The constraints are read again once the tree stands, so port budgets count from the real latency.

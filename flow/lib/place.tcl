@@ -83,8 +83,30 @@ detailed_placement
 scan_stitch
 
 # REPAIR
+# PORT BUFFERS
+# The mode pins are constant in the functional constraints and get no buffer from buffer_ports, so
+# test_mode gets one here. Every port buffer then stands at its pin, so a timing model of the block
+# shows the buffer's input as the pin load and the wire beyond it is timed inside the block.
 estimate_parasitics -placement
 buffer_ports
+insert_buffer -net $test_mode_port -buffer_cell $port_buffer -buffer_name ${test_mode_port}_input \
+  -net_name ${test_mode_port}_buffered
+set core [[ord::get_db_block] getCoreArea]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![is_buffer $inst]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
 hold_port_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup

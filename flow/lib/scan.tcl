@@ -542,6 +542,105 @@ proc scan_reorder {} {
   puts "scan: $removed buffers left without loads were removed"
 }
 
+# RETILE
+# The tree builder moves every clock gate to the centre of its registers, so the tiles of scan
+# enable loads drawn at placement spread up to 330 um and missed the slew limit. Once the tree
+# stands, the loads of each tile are grouped again by where they now stand, and each new tile
+# buffer hangs on the nearest leaf net of the enable tree.
+proc scan_enable_retile {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set tiles {}
+  foreach net [$block getNets] {
+    if {[string match scan_en_chain* [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [list $net {*}[inst_center [$iterm getInst]]]
+        }
+      }
+    } elseif {[string match scan_en_tile* [$net getName]]} {
+      lappend tiles $net
+    }
+  }
+
+  # the enable nets are held against repair, and a held net takes no edit either
+  foreach net [$block getNets] {
+    if {[string match scan_en* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+
+  set loads {}
+  set old {}
+  foreach net $tiles {
+    set inverted 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set inverted [string match INV* [[$driver getMaster] getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm $inverted]
+        $iterm disconnect
+      }
+    }
+    lappend old [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  set removed [remove_dead_buffers $old]
+
+  set tile [um $::scan_en_tile]
+  set groups [dict create]
+  foreach load $loads {
+    lassign $load iterm inverted
+    lassign [inst_center [$iterm getInst]] x y
+    dict lappend groups [list $inverted [expr {$x / $tile}] [expr {$y / $tile}]] $iterm
+  }
+  set group 0
+  dict for {key iterms} $groups {
+    set master [expr {[lindex $key 0] ? $::scan_en_invert : $::scan_en_trunk}]
+    for {set first 0} {$first < [llength $iterms]} {incr first $::scan_en_group} {
+      set members [lrange $iterms $first [expr {$first + $::scan_en_group - 1}]]
+      set gx 0
+      set gy 0
+      foreach iterm $members {
+        lassign [inst_center [$iterm getInst]] x y
+        incr gx $x
+        incr gy $y
+      }
+      set gx [expr {$gx / [llength $members]}]
+      set gy [expr {$gy / [llength $members]}]
+      set nearest ""
+      set best 0
+      foreach leaf $leaves {
+        lassign $leaf net lx ly
+        set distance [expr {abs($lx - $gx) + abs($ly - $gy)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $net
+          set best $distance
+        }
+      }
+      set buffer [buffer_at $master "scan_en_leaf_retile$group" $gx $gy]
+      set net [odb::dbNet_create $block "scan_en_retile$group"]
+      [$buffer findITerm A] connect $nearest
+      [$buffer findITerm Y] connect $net
+      foreach iterm $members {
+        $iterm connect $net
+      }
+      incr group
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_en* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "scan: [llength $loads] other scan enable loads regrouped behind $group tile buffers, $removed branch buffers removed"
+}
+
 # One line per chain, scan input first, for the shift simulation.
 proc write_chains {file} {
   set handle [open $file w]

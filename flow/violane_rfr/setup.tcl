@@ -73,6 +73,10 @@ set place_density      0.55
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 
+# PORTS
+set test_mode_port     test_mode
+set port_buffer        BUFx4_ASAP7_75t_R
+
 # SCAN
 set scan_twins         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan_clk_chains    15
