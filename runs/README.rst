@@ -72,3 +72,13 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,498
      - r05_signoff_freeze.rst
+   * - r06
+     - 260d399
+     - routed, partial sign-off
+     - +23.8 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 15,663
+     - r06_electrical_ir.rst
