@@ -390,6 +390,7 @@ module rfr_probe;
   longint target_writes = 0;
   bit     open_last     = 1'b0;
   longint open_dropped  = 0;
+  logic [3:0] open_entries = '0;  // queue entries whose advance an open dropped
 
   always @(posedge clk) begin
     int target;
@@ -417,11 +418,15 @@ module rfr_probe;
     if (violane_rfr_tb.open_case_on && open_c) begin
       for (int k = 0; k < 4; k++) begin
         automatic logic [1:0] index = advq_rd + 2'(k);
-        if (k < int'(advq_count) && advq_live[index] && advq_op[index].handle == cmd_q.handle) open_dropped++;
+        if (k < int'(advq_count) && advq_live[index] && advq_op[index].handle == cmd_q.handle) begin
+          open_dropped++;
+          open_entries[index] = 1'b1;
+        end
       end
     end
     if (open_last && !violane_rfr_tb.open_case_on) begin
-      $display("PROBE open_after_retire: the open dropped %0d queued advances of its row", open_dropped);
+      $display("PROBE open_after_retire: the open dropped %0d queued advances of its row, queue entries dropped so far %b",
+               open_dropped, open_entries);
       if (open_dropped == 0) begin
         $display("BENCH FAIL probe: the open of open_after_retire found no advance of its row in the queue");
         violane_rfr_tb.errors++;
@@ -429,6 +434,12 @@ module rfr_probe;
       open_dropped = 0;
     end
     open_last = violane_rfr_tb.open_case_on;
+  end
+
+  final begin
+    if (open_entries != '0 && open_entries != '1) begin
+      $display("BENCH FAIL probe: the opens of open_after_retire dropped advances only from queue entries %b", open_entries);
+    end
   end
 
 endmodule

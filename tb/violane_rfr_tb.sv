@@ -1746,52 +1746,56 @@ module violane_rfr_tb;
     expect_row(94);
 
     // OPEN AFTER RETIRE
-    // Walked frames on even rows look up the even macro in every cycle, so an advance of row 120 waits
-    // in the queue. The next packet of the acked slot waits in the skid buffer until the slot
-    // retires, and the open is written as soon as fillers behind it are taken. It must drop the
-    // advance that still waits.
+    // Walked frames on even rows look up the even macro in every cycle, so the advance of an acked
+    // packet waits in the queue. The next packet of the acked slot waits in the skid buffer until the
+    // slot retires, and the open is written as soon as fillers behind it are taken. It must drop the
+    // advance that still waits. Each pass queues exactly one advance, so four passes put it in every
+    // entry of the queue.
     $display("case open_after_retire");
-    target = stream_packet(take_slot(), 120, 1, 100);
-    send_and_wait(target, ACT_NONE, 0);
-    wait_cycles(20);
-    flows.delete();
-    for (int i = 0; i < 40; i++) begin
-      p = make_packet(take_slot(), 0, STYLE_PLAIN);
-      for (int j = 0; j < MAX_FRAMES; j++) p.frames.push_back(stream_frame(300 + 2 * ((i + j) % 8), 4000 + 100 * j, 100, 0));
-      queue_packet(p, ACT_NONE, 0);
-      flows.push_back(p);
-    end
-    wait_sent(10000, "long lookup backlog");
-    wait_cycles(20);
-    rq_mode = RQ_NEVER;
-    foreach (flows[i]) queue_loss(flows[i].slot, flows[i].gen, cycle + 1);
-    wait_cycles(300);
-    previous = rq_count;
-    rq_mode  = RQ_ALWAYS;
-    while (rq_count - previous < 16) @(negedge clk);
-    open_case_on = 1'b1;
-    ack_packet(target);
-    while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
-    first_edge = cycle;
-    closers.delete();
-    p = make_packet(target.slot, 1, STYLE_PLAIN);
-    queue_packet(p, ACT_NONE, 0);
-    closers.push_back(p);
-    for (int i = 0; i < 3; i++) begin
-      p = make_packet(take_slot(), 1, STYLE_PLAIN);
+    for (int pass = 0; pass < 4; pass++) begin
+      automatic int row = 120 + 2 * pass;
+      target = stream_packet(take_slot(), row, 1, 100);
+      send_and_wait(target, ACT_NONE, 0);
+      wait_cycles(20);
+      flows.delete();
+      for (int i = 0; i < 20; i++) begin
+        p = make_packet(take_slot(), 0, STYLE_PLAIN);
+        for (int j = 0; j < MAX_FRAMES; j++) p.frames.push_back(stream_frame(300 + 2 * ((i + j) % 8), 4000 + 100 * j, 100, 0));
+        queue_packet(p, ACT_NONE, 0);
+        flows.push_back(p);
+      end
+      wait_sent(10000, "long lookup backlog");
+      wait_cycles(20);
+      rq_mode = RQ_NEVER;
+      foreach (flows[i]) queue_loss(flows[i].slot, flows[i].gen, cycle + 1);
+      wait_cycles(300);
+      previous = rq_count;
+      rq_mode  = RQ_ALWAYS;
+      while (rq_count - previous < 16) @(negedge clk);
+      open_case_on = 1'b1;
+      ack_packet(target);
+      while (ack_queue.size() > 0 || ack_valid === 1'b1) @(negedge clk);
+      first_edge = cycle;
+      closers.delete();
+      p = make_packet(target.slot, 1, STYLE_PLAIN);
       queue_packet(p, ACT_NONE, 0);
       closers.push_back(p);
+      for (int i = 0; i < 3; i++) begin
+        p = make_packet(take_slot(), 1, STYLE_PLAIN);
+        queue_packet(p, ACT_NONE, 0);
+        closers.push_back(p);
+      end
+      wait_sent(3000, "open after retire");
+      stab_command(3, row);
+      model.open(row);
+      open_case_on = 1'b0;
+      $display("open_after_retire: row %0d, slot retired within %0d cycles of the ack, row opened %0d cycles after the ack",
+               row, last_beat_edge[closers[3].slot] - first_edge, cycle - first_edge);
+      foreach (closers[i]) ack_packet(closers[i]);
+      drain(20000, "open after retire");
+      settle();
+      expect_row(row);
     end
-    wait_sent(3000, "open after retire");
-    stab_command(3, 120);
-    model.open(120);
-    open_case_on = 1'b0;
-    $display("open_after_retire: slot retired within %0d cycles of the ack, row opened %0d cycles after the ack, %0d frames requeued by then",
-             last_beat_edge[closers[3].slot] - first_edge, cycle - first_edge, rq_count - previous);
-    foreach (closers[i]) ack_packet(closers[i]);
-    drain(20000, "open after retire");
-    settle();
-    expect_row(120);
 
     // handle reuse: open clears the row, its side range and flow-control value
     ack_frame(60, 0, 500);
