@@ -79,11 +79,14 @@ check-vt: $(VT_INPUT)
 # SIGN-OFF
 # The project's own checks run even when the command fails, so that one run
 # lists every miss.
-SIGNOFF_SCRIPTS ?= xcheck check-floorplan check-vt scan-shift measure
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_SCRIPTS ?= xcheck check-floorplan check-vt scan-shift measure handoff handoff-check
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	rm -f $(BUILD)/signoff.misses
-	$(SIGNOFF) run $(CONFIG) -j 4 || echo "sign-off command" >> $(BUILD)/signoff.misses
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off command" >> $(BUILD)/signoff.misses
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || echo $$check >> $(BUILD)/signoff.misses; done
 	test ! -s $(BUILD)/signoff.misses || { echo "failed:"; cat $(BUILD)/signoff.misses; exit 1; }
 
