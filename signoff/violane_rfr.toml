@@ -76,3 +76,35 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # script in an included file.
 [power]
 mode = "func"
+
+# MUTANTS
+# Two drawn mutants survive and are argued equivalent. The configuration has no key for a single
+# mutant, so their reasons stand here.
+# - rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: a walker asks for a hop only
+#   while its queue keeps the tail entry free, and only that hop's return can fill the tail, so
+#   every return finds entry_valid[1] at 0. The extra load of entry_tail on a retry is never read,
+#   since the tail is read only through keep_tail, which needs entry_valid[1], and entry_valid[1]
+#   rises only on a push, which loads the tail on the same edge. A k-induction proof of the walker
+#   alone, under the crossbar's grant and return rules, shows equal outputs in every cycle.
+# - rtl/rfr_pmap.sv:85, acc_write stuck at 0 in read_macro: rd_entry enters p2.entry only when the
+#   event in p1 is not a record, so the access of the cycle before was a read, which loads
+#   read_macro alike in both. After a record write, p2 holds that record with its own entry or is
+#   invalid, and nothing reads the entry without p2.valid. This rests on that argument alone.
+
+# FAULTS
+# Each patch is a mutant that the draw once left alive, and each is caught by a directed case.
+[[fault]]
+patch = "tests/cases/mutants/bank_write_reserve.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/bank_reclaim_next_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/open_keeps_queued_advance.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/reclaim_check_order.patch"
+fails = "bench"
