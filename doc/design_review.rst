@@ -142,3 +142,12 @@ The decision stage takes one event a cycle. As first built, a lost packet cost t
 release and retire), so one-frame packets walked at 333 per kcycle. Retire now writes the slot state
 beside the stage, a lost packet costs two events, and one-frame packets walk at about 500 per kcycle.
 That run reports its figure rather than 1000, and the remaining limit is listed as open.
+Later probes found two more weaknesses, which stay open:
+
+- A walk's last frame can wait for release room. A release needs a free reclaim job, and eight ack jobs
+  can hold all of them, each for its whole list read, since a bank serves a reclaim read once every
+  eight cycles. This cost up to 18 cycles in 4,000 of the send-fed workload window on some seeds and
+  none in the sustained window (run r07 in runs/).
+- A STAB_CMD open waits for a free lane of the stream table. Behind a stream of lookups it waited 650 to
+  1,160 core cycles in the ``open_after_retire`` case, and the APB access stays in wait states for that
+  long, which a longer lookup stream would push past an APB master's time-out.

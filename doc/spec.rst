@@ -385,19 +385,24 @@ and one AND must fit in 458 ps, which is why the copy sits beside the port regis
 Power grid
 ----------
 
-* M1 rails follow the cell rows.
-* Straps run on M5, M6 and M7. M5 crosses the macros' M4 supply pins, because the macros block M1 to M4.
+* M1 and M2 rails follow the cell rows.
+* Straps run on M5, M6 and M7. In the core, M5 (0.12 um) and M6 (0.288 um) straps stand 5.4 um apart
+  for each rail and M7 (0.544 um) straps 10.8 um apart. The rails are only 18 nm wide, so the M5 pitch
+  sets most of the drop in the rows, above all at row ends beside a macro (run r06 in runs/).
+* Over the macros, M5 straps 2.7 um apart for each rail cross the macros' M4 supply pins, because the
+  macros block M1 to M4, and meet the core's M6.
 * M8 straps are 1.6 um wide at a 10 um pitch and M9 straps 1.6 um at a 5.4 um pitch for each rail.
   The 5 um pitch tried first broke the 1.0 um spacing of wide metal.
 * The slice is fed by bumps, 16 um pads on a 50 um lattice for each rail centred on the core, where the
   DPU's grid lands. Each pad feeds every M9 strap of its rail under it, at points 1.6 um apart, so one
   bump is many source points and no single via array carries its current (run r04 in runs/).
 
-The limit is 2% a rail, 12.6 mV at the 0.63 V slow corner. It is the slice's share, measured from its own
-feed points, because the DPU grid's drop adds to it. The macros draw 4 x 1.0 + 16 x 1.5 + 2 x 2.5 =
-33 mW, about 52 mA at 0.63 V, or 2.6 mA a feed point. The whole block drew 120 mW in the workload
-(run r03), of which 89 mW is counted in the macros, since sign-off adds the specification's figures to
-the macros' own Liberty power.
+The limit is 2% a rail. The analysis runs at the typical corner's 0.7 V, so that is 14 mV. It is the
+slice's share, measured from its own feed points, because the DPU grid's drop adds to it. The
+specification's macro figures sum to 4 x 1.0 + 16 x 1.5 + 2 x 2.5 = 33 mW. Sign-off adds them to the
+power that the macros' own Liberty views give on the workload, so the macros count about 89 mW of the
+block's 122 mW (run r06). That is more pessimistic than the specification's figures, and the grid is
+sized to pass it as run.
 
 Signal routing uses M1 to M7. M8 and M9 carry only power.
 
