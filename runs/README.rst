@@ -82,3 +82,13 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,663
      - r06_electrical_ir.rst
+   * - r07
+     - 5ecef7f
+     - bench and mutants (sign-off)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r07_walk_figure.rst
