@@ -8,10 +8,10 @@ It has signal pins on all four edges, routes its signals on M1 to M7 and carries
 M9. Its behaviour at the ports is given in the Violane-RFR interface note and its floorplan in the
 Violane-RFR specification.
 
-Every figure in this note comes from the routed database and the sign-off run of run |run|, which has
-not signed off. What stays open is listed in that run's record. The tables are generated from the
-database, so they follow the release run by the one command in section Regenerating. Figures that rest
-on the typical-only view of the SRAM macros are marked as estimates.
+Every figure in this note comes from the routed database and the sign-off run of run |run|, which
+signed off (SIGNOFF PASS). The tables are generated from the database, so they follow a later run by the
+one command in section Regenerating. Figures that rest on the typical-only view of the SRAM macros are
+marked as estimates.
 
 Pin order
 ---------
@@ -81,8 +81,13 @@ Power
 VDD and VSS are pins on M9 and M8 over the whole block, as the grid has them. On M9 each rail has a
 1.6 um strap every 5.4 um, running north to south, and on M8 a 1.6 um strap every 10 um, running west
 to east. The DPU's bumps land on the M9 straps at feed points, each rail's bumps 50 um apart with pads
-of 16 um. The drop below is the slice's share from those points, and the DPU grid's own drop comes on
-top.
+of 16 um. Integration must provide that bump or grid pitch, or a denser one, on both rails. The drop
+below is the slice's share from those points, and the DPU grid's own drop comes on top.
+
+Sign-off adds the specification's power for each macro (1.0, 1.5 and 2.5 mW) to the power that the
+macro's own Liberty view gives on the workload, so the macros count about 89 mW where the
+specification's figures sum to 33 mW. The drop below is therefore judged at more current than those
+figures alone would give.
 
 .. include:: integration/power.rst
 
@@ -189,9 +194,9 @@ Regenerating
 ------------
 
 The tables of this note are written by one command from a routed build folder and a sign-off run
-folder, here for a run named r06::
+folder, here for a run named r08::
 
-    make integration-tables BUILD_DIR=build/violane_rfr SIGNOFF_RUN=build/signoff/violane_rfr INTEGRATION_RUN=r06
+    make integration-tables BUILD_DIR=build/violane_rfr SIGNOFF_RUN=build/signoff/violane_rfr INTEGRATION_RUN=r08
 
 It builds the hand-off views, reruns the clock, hop and through-bus measurements and the view check,
 and writes the run's name into every table. A measurement or check that misses still gives its table,
