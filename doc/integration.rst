@@ -34,8 +34,11 @@ tree aims at 30 ps.
 
 .. include:: integration/clocks.rst
 
-Both resets are asynchronous and active low, and each is synchronized inside the slice. Their lengths
-and effects are given in the interface note, section Resets. The through bus ignores both.
+Both resets are asynchronous and active low, and each is synchronized inside the slice. ``rst_n`` must
+stay low for at least 8 ``clk`` cycles and ``presetn`` for at least 8 ``pclk`` cycles, with both clocks
+running. After ``rst_n`` rises, the core ports stay not ready until its initialization ends, at most
+300 ``clk`` cycles later. The effects of each reset are given in the interface note, section Resets.
+The through bus ignores both.
 
 Port budgets
 ------------
