@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off that decided something.
 Timing figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
 and at the fast corner (FF) for hold, in ps, from the flow's own reports
 unless the row says sign-off.
-``signoff.csv`` holds the main figures of run r05, written by
+``signoff.csv`` holds the main figures of run r08, written by
 ``signoff run signoff/violane_rfr.toml --record``. Area is the standard-cell area in um2 without
 fill, taps and macros (15,449 um2 of macros come on top).
 
@@ -92,3 +92,13 @@ fill, taps and macros (15,449 um2 of macros come on top).
      -
      -
      - r07_walk_figure.rst
+   * - r08
+     - cf53ca5
+     - whole sign-off, clean checkout, and release run
+     - +23.8 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 15,663
+     - r08_release.rst
