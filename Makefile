@@ -38,6 +38,7 @@ include tools/tools.mk
 # LAYOUT AND MODELS
 -include flow/flow.mk
 -include model/model.mk
+include model/proof.mk
 -include flow/measure.mk
 -include flow/handoff.mk
 

@@ -78,14 +78,16 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 mode = "func"
 
 # MUTANTS
-# Two drawn mutants survive and are argued equivalent. The configuration has no key for a single
-# mutant, so their reasons stand here.
-# - rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: a walker asks for a hop only
-#   while its queue keeps the tail entry free, and only that hop's return can fill the tail, so
-#   every return finds entry_valid[1] at 0. The extra load of entry_tail on a retry is never read,
-#   since the tail is read only through keep_tail, which needs entry_valid[1], and entry_valid[1]
-#   rises only on a push, which loads the tail on the same edge. A k-induction proof of the walker
-#   alone, under the crossbar's grant and return rules, shows equal outputs in every cycle.
+# Two drawn mutants survive, one proved and one argued equivalent. The configuration has no key
+# for a single mutant, so their reasons stand here.
+# - rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: proved equivalent by
+#   k-induction (make proof-mutant29, model/walker_mutant29.sv). The original and the mutant run
+#   side by side from one reset with equal power-up contents, and every output is equal in every
+#   cycle. The proof assumes of the crossbar only that a grant comes with request_valid, that a
+#   return or retry answers the walker's own granted hop, and that return_retry comes with
+#   return_valid. Hop latency, kills, takes, pops and data are left free. A hop is asked for only
+#   with the tail entry free, so the tail loaded on a retry stays invalid until a push reloads it.
+#   make proof-mutant29-bad shows the same proof failing on a walker that loads the tail on retries.
 # - rtl/rfr_pmap.sv:85, acc_write stuck at 0 in read_macro: rd_entry enters p2.entry only when the
 #   event in p1 is not a record, so the access of the cycle before was a read, which loads
 #   read_macro alike in both. After a record write, p2 holds that record with its own entry or is
