@@ -3,15 +3,16 @@ BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 1.111
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 4
+BENCH_DESIGN ?= design.json
 
-BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_TB     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
+BENCH_TB     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 BENCH_MODELS := $(wildcard tests/models/*.sv)
 BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 # The probe reaches inside the design, so only these runs compile it. Sign-off
 # builds the bench from design.json alone, without it.
-BENCH_PROBE  := tb/rfr_probe.sv
+BENCH_PROBE  ?= tb/rfr_probe.sv
 
 .PHONY: bench bench-verilator bench-poppy bench-bad bench-mutants
 
@@ -19,6 +20,7 @@ bench: bench-verilator bench-poppy
 
 # VERILATOR
 $(BENCH_DIR)/verilator/violane_rfr_tb: $(BENCH_SOURCES) $(BENCH_PROBE)
+	@mkdir -p $(@D)
 	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module violane_rfr_tb -Mdir $(BENCH_DIR)/verilator -o violane_rfr_tb $(BENCH_SOURCES) $(BENCH_PROBE)
 
@@ -48,7 +50,7 @@ bench-poppy-%: $(BENCH_DIR)/poppy.f
 # Each case file names its run on a 'Run:' line, with the plusargs in
 # parentheses, and the message of the check on a 'Fails with:' line. The
 # target passes only when that run fails with that message.
-BENCH_BAD := loss_port_starved apb_abandoned_transfer
+BENCH_BAD ?= loss_port_starved apb_abandoned_transfer
 
 bench-bad: $(addprefix bench-bad-,$(BENCH_BAD))
 
