@@ -41,6 +41,7 @@ include tools/tools.mk
 include model/proof.mk
 -include flow/measure.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 PLACED_DEF ?= $(BUILD_DIR)/place.def
 PLACED_NETLIST ?= $(BUILD)/equiv/place.v

@@ -130,7 +130,7 @@ are run by ``make model``.
      - moderate
      - Partly fixed. A range that finds the table full waits in a retry buffer of two. A range that finds
        both full is still forgotten and counted, because holding off the advance channel instead can
-       deadlock (see below). Open until a larger table is costed.
+       deadlock (see below). Release 1.0 leaves it open. Release 1.1 fixes it (E1 to E5 below).
      - ``dedup`` (``side_table_deadlock``, open of a row whose range waits in the retry buffer),
        ``model/stab_pipe.m``
 
@@ -151,3 +151,63 @@ Later probes found two more weaknesses, which stay open:
 - A STAB_CMD open waits for a free lane of the stream table. Behind a stream of lookups it waited 650 to
   1,160 core cycles in the ``open_after_retire`` case, and the APB access stays in wait states for that
   long, which a longer lookup stream would push past an APB master's time-out.
+
+Release 1.1 review
+------------------
+
+The plan of the stream-table ECO (parking buffer of eight with kicks, trim_lost, ``cmd_hold``) was
+reviewed against the requirements before its RTL was final, by working the C6 case, a row that loses a
+range, every reclaim job held, a command during a lookup stream and a core reset in mid-traffic
+through it. No case folded an unacknowledged range or deadlocked. The faults found, and the plan's
+fix for each, are below. The stream table model of release 1.1 (``model/stab_eco1.m``) checks the
+fixed rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Eight rows hold the side table and a ninth row acknowledges eight packets above its gap. Each
+       touching range took its own parking entry, a tenth row's first range was forgotten, and after a
+       side entry freed, seven parked ranges stayed behind a side range that they touched.
+     - moderate
+     - Keeping or extending a side range kicks every parked range of its row, so touching ranges merge
+       and leave. The store is stated as sixteen ranges, not sixteen rows.
+     - ``dedup`` (``reorder_workload``, several packets above each gap, forgotten_ranges)
+   * - E2
+     - A parked range of a row issued in the cycle in which a new range of the same row was forgotten,
+       and its own stage C would have parked it again in an entry already freed, with a count.
+     - moderate
+     - A parked range does not issue while an ACK_ADVANCE of its row is in stage R or C. A retry that
+       still meets trim_lost moves A or is dropped, with no count, and leaves its entry alone.
+     - ``model/stab_eco1.m`` (coverage point: a retry in flight when its row is forgotten),
+       ``dedup`` (``row_loses_range``)
+   * - E3
+     - Software reads a row, a range of the row is forgotten, and the write-back clears trim_lost. The
+       row's later ranges then take entries that can never fold.
+     - moderate
+     - A STAB_CMD write keeps bit 124. Only an open or a core reset clears it.
+     - ``dedup`` (``row_loses_range``, write of a trim_lost row)
+   * - E4
+     - In-order acks of a row below its second gap kicked all eight parked ranges of the row after each
+       advance, and the futile retries slowed that row to one advance in about 18 cycles.
+     - minor
+     - An advance kicks only the parked ranges whose start it reached, compared a cycle later.
+     - ``model/stab_eco1.m``, ``dedup`` (``c6_ninth_row``)
+   * - E5
+     - SIDE_TABLE_FULL counted one forgetting event and then every later range of the row, against its
+       definition as ranges forgotten.
+     - minor
+     - The counter is defined as ranges not kept: the forgotten range and each later range dropped on a
+       trim_lost row.
+     - ``dedup`` (``row_loses_range``)
+
+The review also asked that an open drop the row's parked ranges and kicks, since a parked range of the
+old stream would otherwise advance the new stream's offset over data that was never acknowledged. The
+interface states it and ``open_drops_waiting_advance`` covers it. The worst STAB_CMD wait is 6 core
+cycles, and the interface states 8.

@@ -213,8 +213,27 @@ Stream table:
   the buffer's entries, so the buffer never overflows.
 * The side table keeps ranges of one handle merged, so one fold pass reaches every range at or below a
   new offset.
-* A range that finds the side table full waits in the retry buffer. One that finds both full is
-  forgotten. ``adv_ready`` never waits on the side table, because holding it can deadlock (see Models).
+* Release 1.1 (the stream-table ECO) parks a range that finds the side table full in a buffer of eight
+  entries. A parked entry issues again, ahead of the ACK_ADVANCE queue head, when the side table has a
+  free entry or when its kick bit is set, and never while an ACK_ADVANCE of its handle is in stage R or
+  C. An advance that moves A kicks the parked entries of that row whose start it reached, compared a
+  cycle later from registered copies of the handle and the new A. Keeping or extending a side range
+  kicks every parked entry of the row, so parked ranges that touch it merge and leave. The issue of an
+  entry clears its kick, with the set taking precedence. A retried range stays in its own entry when
+  it finds no room.
+* A new range that finds the side table and all eight parking entries full is forgotten. Stage C then
+  writes its row with trim_lost (bit 124) set and clears every side entry and parking entry of that
+  handle in the same cycle. A trim_lost row still moves A on an in-order range and keeps nothing above
+  A. The condition is the store's capacity of sixteen waiting ranges, and a row that lost a range
+  holds none of them. A STAB_CMD write keeps the row's trim_lost, so only an open clears it.
+* ``adv_ready`` never waits on the side table or the parking buffer, because holding it can deadlock
+  (see Models).
+* While a STAB_CMD waits to issue, ``cmd_hold`` stops the merge from taking a frame, so the command
+  finds its lane free within three cycles and is answered within 6, which the interface states as 8
+  (release 1.1). The command costs the walk at most three frames.
+* Release 1.0 has a retry buffer of two, tried only when a side entry frees, no trim_lost and no
+  ``cmd_hold``. A range that finds both full is forgotten, and its row's later ranges then hold side
+  entries that can never fold.
 
 Clocks and resets
 -----------------
@@ -424,6 +443,23 @@ offsets 0 to 3, a side table of one range, a retry buffer of one and a write buf
 that every operation computes on the newest row, that the offset never passes an unacknowledged gap,
 that the table is written back and complete when quiet, and that the queues drain.
 
+``model/stab_eco1.m`` steps the release 1.1 stream table one clock at a time over three rows (two in
+one macro), offsets 0 to 3, a side table of one range, two parking entries with kick bits, a write
+buffer of three rows, trim_lost per row and an open of one row. Upstream, two reclaim jobs each hold
+their list until the reclaim advance queue is empty, and an ack waits for a free job. The retry is
+chosen a cycle ahead, and never while an advance of its row issues or is in stage R. A move of A kicks
+the parked entries of its row that start at or below the new A one cycle after stage C, and a range
+kept or extended in the side table kicks every parked entry of its row. It checks that every operation
+computes on the newest row, that the offset never passes an unacknowledged gap, that a row that is not
+trim_lost holds every acknowledged range above its offset and folds it once the gap is acknowledged,
+and that in a quiet table its parked ranges lie above its offset and touch none of its side ranges. It
+also checks that a trim_lost row holds no range, that no retry is in flight when its row is forgotten,
+that the queues drain while every job waits behind a full side table and parking, and that a command
+is answered within 8 cycles under a lookup every cycle (the model's worst case is 7, with one more
+write stage than the RTL). It leaves out flow-control records, overlapping ranges, STAB_CMD read and
+write, and acks of more than one advance, so the rule that a write keeps trim_lost is not modelled. It
+explores 7.6 million states in about 105 s on four threads.
+
 What the models found:
 
 * A loss kept with an unrecorded packet, then an ack of that packet accepted before the record, let the
@@ -432,6 +468,15 @@ What the models found:
 * Holding ``adv_ready`` low while the retry buffer is full deadlocks. A range waits in the retry buffer
   for an entry, the side table is full of ranges above their offsets, and the advance that would fold one
   of them cannot enter. We forget the range instead.
+
+* Release 1.1: holding ``adv_ready`` low while parking is full deadlocked, with the gap-closing ack
+  in the reclaim queue behind the held channel and its job unable to retire. Without kicks a parked
+  range stayed below its offset for good, and kicks from new advances alone were not enough, so a
+  retried advance that moves the offset kicks too. A kick that left out the entry starting exactly at
+  the new offset left that range parked, and without the kick on insert a quiet table kept a parked
+  range beside the side range of its row that it touched. Without the retry block a retry reached
+  stage C after its row had been forgotten. Each rule was removed once in a scratch copy and the model
+  failed.
 
 What their writer decided:
 

@@ -1,12 +1,13 @@
 MODEL_DIR   ?= model
 MODEL_BUILD ?= build/model
-MODELS      := lifecycle stab_pipe
+MODELS      := lifecycle stab_pipe stab_eco1
 RUMUR       ?= rumur
 MODEL_CC    ?= cc
 
-# The lifecycle model ends drained and has no move left, the pipeline model restarts instead.
+# The lifecycle model ends drained and has no move left, the pipeline models restart instead.
 DEADLOCK_lifecycle := stuck
 DEADLOCK_stab_pipe := stuttering
+DEADLOCK_stab_eco1 := stuttering
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_BUILD)/%.c

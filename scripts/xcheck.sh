@@ -7,10 +7,10 @@ mkdir -p "$work"
 rm -f "$work/files.f" "$work/sim.log"
 
 # FILE LIST
-python3 - "$root" > "$work/files.f" <<'PY' || { echo "xcheck: FAIL (no file list)"; exit 1; }
+python3 - "$root" "${XCHECK_DESIGN:-design.json}" > "$work/files.f" <<'PY' || { echo "xcheck: FAIL (no file list)"; exit 1; }
 import json, pathlib, sys
 root = pathlib.Path(sys.argv[1])
-design = json.loads((root / "design.json").read_text())
+design = json.loads((root / sys.argv[2]).read_text())
 for model in sorted((root / "tests/models").glob("*.sv")):
     print(model)
 for name in design["files"]:
