@@ -102,3 +102,13 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,663
      - r08_release.rst
+   * - r09
+     - 871647a
+     - stream-table ECO on r08's routed database, not closed
+     - -90.7 (global route)
+     - -22,700
+     - -43.8
+     - yes, east end
+     - 388,094
+     -
+     - r09_stream_table_eco.rst
