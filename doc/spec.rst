@@ -429,7 +429,7 @@ Models
 ------
 
 The descriptor lifecycle and the stream table pipeline are model-checked with rumur (``make model``, run
-outside CI). They take about 65 s and 25 s on four threads.
+outside CI). They take about 65 s and 25 s on four threads, and the release 1.1 model about 105 s.
 
 ``model/lifecycle.m`` exchanges messages between the sender, the decision stage, two walkers, their queues,
 a two-entry requeue queue, the release channel and reclaim jobs, over two slots, two generations and one
