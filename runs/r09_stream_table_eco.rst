@@ -2,8 +2,12 @@ r09: stream-table ECO on the 1.0 routed database, first attempt
 ================================================================
 
 Run r09 is the first attempt at release 1.1 as a functional ECO on the routed database of run r08,
-with the RTL and test patches of ``eco/`` at commit 0300d14 and the ECO stage of ``flow/eco1``
-(commit 871647a). The stage was run step by step with the commands of its make targets, at four
+with the ECO stage of ``flow/eco1`` (commit 871647a). Its layout figures come from a 1.1 netlist
+synthesized from an earlier version of ``eco/rtl.patch``, before the changes of the plan's review
+(the E table of ``doc/design_review.rst``), not from the patch of commit 0300d14. A diff of the
+committed patch's netlist against the routed 1.0 netlist, by simulation only, finds 2,244 changed
+endpoints (941 of them walker registers, and 8 write-buffer bits in place of 1,024), 644 registers
+added and 2 removed. The function figures below are those of the committed patch. The stage was run step by step with the commands of its make targets, at four
 threads, in about 8 minutes (synthesis 17 s, endpoint comparison with proofs 31 s, patch 37 s,
 layout 5.5 min). It did not close, and nothing of it is signed off.
 
@@ -24,8 +28,8 @@ drop of a forgotten row's parked ranges, which the retry's own drop on a trim_lo
 the side table stays full of other rows; survivor 104 keeps ``cmd_issued`` at 0, which only costs the
 merge a held cycle. All three need better tests and are listed as open.
 
-Changed endpoints
------------------
+Changed endpoints (earlier patch)
+---------------------------------
 
 Both synthesized netlists were simulated on 4,096 random patterns with equal values on every register
 output, port, macro output and clock-gate output, and every point that simulation found equal was
@@ -95,6 +99,9 @@ enables, yet each endpoint's whole cone was copied. The next attempt rectifies a
 (keep each database gate whose 1.1 counterpart has the same function and recurse into the input that
 differs, so the walkers need one gate on the pop net), places new cells by incremental global
 placement with the 1.0 cells fixed, repairs only the new logic on global-route parasitics, and finds
-why the router stopped after one pass (stale wires on nets whose pins moved are the first suspect).
+why the router stopped after one pass. Its log shows 1,078 nets carried over from wires that the
+incremental global route had taken off (DRT-9862), a global-route overflow of about 41,000 at worst
+248% near (228, 79) um, and a first pass of 568,453 violations, mostly shorts on M2 to M7, so stale
+wires come on top of real crowding from the copied gates.
 If the stream-table area still overflows, the fix needs whitespace there, which the frozen outline
 does not give. The fix is not shrunk to fit.
