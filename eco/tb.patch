@@ -361,7 +361,7 @@
        p = single(stream_frame(h, 0, 100, 0));
        queue_packet(p, ACT_NONE, 0);
        closers.push_back(p);
-@@ -1636,15 +1669,122 @@
+@@ -1636,15 +1669,181 @@
        end
      end
      settle();
@@ -370,12 +370,15 @@
      expect_count(REG_SIDE_TABLE_FULL, 1, 1, "SIDE_TABLE_FULL after the gap-closing acks");
 -    for (int h = 46; h <= 56; h++) expect_row(h);
 +    for (int h = 200; h <= 216; h++) expect_row(h);
-+    frames.delete();
+     frames.delete();
+-    frames.push_back(stream_frame(46, 0, 300, 0));
+-    frames.push_back(stream_frame(55, 0, 300, 0));
+-    frames.push_back(stream_frame(56, 0, 300, 0));
 +    frames.push_back(stream_frame(200, 0, 300, 0));
 +    frames.push_back(stream_frame(215, 0, 300, 0));
 +    frames.push_back(stream_frame(216, 0, 300, 0));
-+    lose_frames(frames);
-+
+     lose_frames(frames);
+ 
 +    // C6 NINTH ROW
 +    // Eight rows hold the side table with ranges above their gaps, so both ranges of a ninth row are
 +    // parked. An advance of the ninth row that reaches a parked range kicks it, so it folds while the
@@ -466,14 +469,11 @@
 +    row.ack_off = 62'd300;
 +    stab_write(230, row);
 +    expect_row(230);
-     frames.delete();
--    frames.push_back(stream_frame(46, 0, 300, 0));
--    frames.push_back(stream_frame(55, 0, 300, 0));
--    frames.push_back(stream_frame(56, 0, 300, 0));
++    frames.delete();
 +    frames.push_back(stream_frame(230, 0, 400, 0));
 +    frames.push_back(stream_frame(230, 200, 50, 0));
-     lose_frames(frames);
- 
++    lose_frames(frames);
++
 +    // open, then a fresh row
 +    stab_command(3, 230);
 +    model.open(230);
@@ -486,10 +486,69 @@
 +    expect_count(REG_SIDE_TABLE_FULL, full_before + 2, full_before + 2, "SIDE_TABLE_FULL after the open of row 230");
 +    store_empty("row_loses_range end");
 +
++    // FORGET DROPS PARKED
++    // Rows 240 to 247 hold the side table and row 248 has all eight parking entries when its ninth range
++    // is forgotten. Its parked ranges go with it, so the parking buffer is empty again while the side
++    // table stays full, and the next eight rows must all be parked.
++    $display("case forget_drops_parked");
++    store_empty("forget_drops_parked");
++    full_before = model.high.side_table_full;
++    p = make_packet(take_slot(), 0, STYLE_PLAIN);
++    for (int h = 240; h <= 247; h++) p.frames.push_back(stream_frame(h, 100, 100, 0));
++    send_and_wait(p, ACT_NONE, 0);
++    ack_packet(p);
++    settle();
++    p = make_packet(take_slot(), 0, STYLE_PLAIN);
++    for (int k = 0; k < 8; k++) p.frames.push_back(stream_frame(248, 100 + 200 * k, 100, 0));
++    send_and_wait(p, ACT_NONE, 0);
++    ack_packet(p);
++    settle();
++    if (model.high.side.size() != 8 || model.high.park.size() != 8) begin
++      fail($sformatf("forget_drops_parked: the model holds %0d side and %0d parked ranges, expected 8 and 8",
++                     model.high.side.size(), model.high.park.size()));
++    end
++    expect_count(REG_SIDE_TABLE_FULL, full_before, full_before, "SIDE_TABLE_FULL with row 248 parked");
++    ack_frame(248, 100 + 200 * 8, 100);
++    settle();
++    if (!model.high.trim_lost[248] || model.high.park.size() != 0) fail("forget_drops_parked: the model keeps the parked ranges of row 248");
++    expect_count(REG_SIDE_TABLE_FULL, full_before + 1, full_before + 1, "SIDE_TABLE_FULL after row 248 lost a range");
++    expect_row(248);
++
++    // eight new rows while the side table is still full
++    p = make_packet(take_slot(), 0, STYLE_PLAIN);
++    for (int h = 250; h <= 257; h++) p.frames.push_back(stream_frame(h, 100, 100, 0));
++    send_and_wait(p, ACT_NONE, 0);
++    ack_packet(p);
++    settle();
++    if (model.high.side.size() != 8 || model.high.park.size() != 8) fail("forget_drops_parked: the model does not park the eight new rows");
++    expect_count(REG_SIDE_TABLE_FULL, full_before + 1, full_before + 1, "SIDE_TABLE_FULL with rows 250 to 257 parked");
++    for (int h = 250; h <= 257; h++) expect_row(h);
++
++    // gap of the lost row, then every other gap
++    ack_frame(248, 0, 100);
++    settle();
++    if (model.high.ack_off[248] != 100) fail("forget_drops_parked: the model folds a dropped range of row 248");
++    expect_row(248);
++    p = make_packet(take_slot(), 0, STYLE_PLAIN);
++    for (int h = 240; h <= 257; h++) begin
++      if (h != 248 && h != 249) p.frames.push_back(stream_frame(h, 0, 100, 0));
++    end
++    send_and_wait(p, ACT_NONE, 0);
++    ack_packet(p);
++    settle();
++    for (int h = 240; h <= 257; h++) begin
++      if (h != 249) expect_row(h);
++    end
++    expect_count(REG_SIDE_TABLE_FULL, full_before + 1, full_before + 1, "SIDE_TABLE_FULL after the gaps closed");
++    stab_command(3, 248);
++    model.open(248);
++    expect_row(248);
++    store_empty("forget_drops_parked end");
++
      // STAB BACK TO BACK
      // Parallel reclaim jobs advance rows 80 and 81 (one in each macro) in adjacent cycles and out of order,
      // while a walk looks up the same rows. Rows 82 and 83 get flow-control records on every beat of one
-@@ -1670,7 +1810,7 @@
+@@ -1670,7 +1869,7 @@
      settle();
      expect_row(80);
      expect_row(81);
@@ -498,7 +557,7 @@
      frames.delete();
      frames.push_back(stream_frame(80, 700, 200, 0));
      frames.push_back(stream_frame(80, 750, 50, 0));
-@@ -1697,7 +1837,7 @@
+@@ -1697,7 +1896,7 @@
      frames.push_back(flow_frame(83, TYPE_MAX_DATA, 601));
      lose_frames(frames);
  
@@ -507,7 +566,7 @@
      for (int h = 84; h <= 93; h++) ack_frame(h, 100, 100);
      settle();
      stab_command(3, 93);
-@@ -1707,7 +1847,7 @@
+@@ -1707,7 +1906,7 @@
      for (int h = 85; h <= 92; h++) ack_frame(h, 0, 100);
      settle();
      for (int h = 84; h <= 93; h++) expect_row(h);
@@ -516,7 +575,7 @@
  
      // OPEN DROPS A WAITING ADVANCE
      // A backlog of walked STREAM frames on even rows looks up the stream table every cycle, which keeps
-@@ -1847,6 +1987,7 @@
+@@ -1847,6 +2046,7 @@
      frames.push_back(stream_frame(62, 0, 1000, 0));
      lose_frames(frames);
      expect_row(62);
@@ -524,7 +583,7 @@
    endtask
  
    // C1, C3: SLOT REUSE
-@@ -2204,10 +2345,9 @@
+@@ -2204,10 +2404,9 @@
      if (row !== '0) fail($sformatf("row 511 reads %h after init", row));
      row = {4'h5, 62'h1234_5678_9ABC, 62'h0FED_CBA9_8765};
      stab_write(511, row);
@@ -537,7 +596,7 @@
      stab_write(511, '0);
  
      // no walker: lists wait
-@@ -2419,6 +2559,320 @@
+@@ -2419,6 +2618,408 @@
      traffic_on = 0;
    endtask
  
@@ -765,6 +824,93 @@
 +    for (int h = 146; h <= 155; h++) expect_row(h);
 +  endtask
 +
++  // WALK RATE UNDER COMMANDS
++  // A backlog of recorded lost packets of STREAM frames on the even rows 100 to 114 waits at the loss
++  // port while STAB_CMD reads of the same rows are written back to back. Each command may cost the merge
++  // at most three frames, so the requeue port must keep up the walk rate less that allowance.
++  localparam int RATE_LOST    = 1600;  // descriptors of the lost backlog
++  localparam int RATE_WARMUP  = 100;
++  localparam int RATE_CYCLES  = 1300;
++  localparam int RATE_PER_CMD = 3;     // frames the merge may lose for each command
++
++  bit     rate_on      = 1'b0;
++  longint rate_count   = 0;  // requeue transfers
++  longint rate_starved = 0;  // cycles with no loss waiting at the port
++
++  always @(posedge clk) begin
++    if (rate_on) begin
++      if (rq_valid === 1'b1 && rq_ready === 1'b1) rate_count++;
++      if (loss_valid !== 1'b1) rate_starved++;
++    end
++  end
++
++  task automatic stab_cmd_walk_rate();
++    rfr_packet lost[$];
++    rfr_packet p;
++    int        descriptors;
++    int        commands;
++    int        overlapping;
++    longint    losses_start;
++    longint    window_start;
++    longint    window_end;
++    longint    access_start;
++    longint    allowed;
++    bit        done;
++
++    $display("case stab_cmd_walk_rate");
++    descriptors = 0;
++    while (descriptors < RATE_LOST) begin
++      automatic int count = pick(1, 8);
++      p = make_packet(take_slot(), 0, STYLE_PLAIN);
++      for (int j = 0; j < count; j++) p.frames.push_back(stream_frame(100 + 2 * pick(0, 7), 1000 + 100 * pick(0, 99), 100, 0));
++      queue_packet(p, ACT_NONE, 0);
++      lost.push_back(p);
++      descriptors += count;
++    end
++    wait_sent(10000, "rate backlog");
++    wait_cycles(RECORD_MARGIN);
++
++    losses_start = cycle + 1;
++    window_start = losses_start + RATE_WARMUP;
++    window_end   = window_start + RATE_CYCLES;
++    rq_mode      = RQ_ALWAYS;
++    foreach (lost[i]) queue_loss(lost[i].slot, lost[i].gen, losses_start);
++    commands    = 0;
++    overlapping = 0;
++    done        = 1'b0;
++    fork
++      begin
++        while (cycle + 1 < window_start) @(negedge clk);
++        rate_on = 1'b1;
++        while (cycle + 1 < window_end) @(negedge clk);
++        rate_on = 1'b0;
++        done = 1'b1;
++      end
++
++      // A command that overlaps the window only in part is counted in full.
++      while (!done) begin
++        access_start = cycle;
++        stab_command(1, 100 + 2 * pick(0, 7));
++        commands++;
++        if (cycle >= window_start && access_start < window_end) overlapping++;
++      end
++    join
++    drain(20000, "rate backlog walk");
++
++    allowed = RATE_CYCLES - RATE_PER_CMD * overlapping;
++    $display("stab_cmd_walk_rate: %0d frames requeued in %0d cycles with %0d commands, at least %0d allowed",
++             rate_count, RATE_CYCLES, overlapping, allowed);
++    $display("FIGURE walks_per_kcycle_commands %0d", rate_count * 1000 / RATE_CYCLES);
++    if (rate_starved > 0) begin
++      fail($sformatf("stab_cmd_walk_rate: no loss waited at the loss port in %0d cycles of the window", rate_starved));
++    end
++    if (overlapping < 10) fail($sformatf("stab_cmd_walk_rate: only %0d commands in the window", overlapping));
++    if (rate_count < allowed) begin
++      fail($sformatf("stab_cmd_walk_rate: %0d frames requeued in %0d cycles with %0d commands, bound %0d",
++                     rate_count, RATE_CYCLES, overlapping, allowed));
++    end
++  endtask
++
 +  // CORE RESET WITH RANGES WAITING
 +  localparam int RESET_INTO_COMMAND = 16;  // clk edges from the setup phase of the STAB_CMD write to rst_n falling
 +
@@ -851,6 +997,7 @@
 +    access_waits();
 +    reorder_workload();
 +    stab_cmd_bound();
++    stab_cmd_walk_rate();
 +    core_reset_store();
 +    $display("FIGURE stab_cmd_wait_max %0d", stab_wait_max);
 +  endtask
@@ -858,7 +1005,7 @@
    // RANDOM TRAFFIC
    task automatic test_random();
      rfr_packet p;
-@@ -2511,6 +2965,7 @@
+@@ -2511,6 +3112,7 @@
        "regs":     test_regs();
        "resets":   test_resets();
        "random":   test_random();
