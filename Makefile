@@ -92,7 +92,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	rm -f $(BUILD)/signoff.misses
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off command" >> $(BUILD)/signoff.misses
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || echo $$check >> $(BUILD)/signoff.misses; done
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check HANDOFF_RELEASE=1.0 || echo $$check >> $(BUILD)/signoff.misses; done
 	$(MAKE) signoff-eco1 || echo "release 1.1" >> $(BUILD)/signoff.misses
 	test ! -s $(BUILD)/signoff.misses || { echo "failed:"; cat $(BUILD)/signoff.misses; exit 1; }
 
@@ -104,7 +104,7 @@ ECO1_SCRIPTS    ?= eco1-xcheck eco1-check-vt eco1-floorplan eco1-scan-shift eco1
 .PHONY: signoff-eco1 eco1-xcheck eco1-check-vt eco1-floorplan eco1-scan-shift eco1-measure eco1-handoff
 signoff-eco1: $(ECO1_DESIGN)
 	rm -f $(BUILD)/signoff_eco1.misses
-	$(MAKE) eco1-synth eco1-layout || echo "layout ECO" >> $(BUILD)/signoff_eco1.misses
+	$(MAKE) eco1-synth eco1-layout eco1-except || echo "layout ECO" >> $(BUILD)/signoff_eco1.misses
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off command" >> $(BUILD)/signoff_eco1.misses
 	for check in $(ECO1_SCRIPTS); do $(MAKE) $$check || echo $$check >> $(BUILD)/signoff_eco1.misses; done
 	test ! -s $(BUILD)/signoff_eco1.misses || { echo "failed in release 1.1:"; cat $(BUILD)/signoff_eco1.misses; exit 1; }
@@ -128,8 +128,20 @@ eco1-measure:
 	cp $(BUILD_DIR)/reports/floorplan.txt $(ECO1_LAYOUT_DIR)/reports/floorplan.txt
 	$(MAKE) measure BUILD_DIR=$(ECO1_LAYOUT_DIR)
 
+ECO1_HANDOFF = HANDOFF_RELEASE=1.1 BUILD_DIR=$(ECO1_LAYOUT_DIR) HANDOFF_INPUT=$(ECO1_LAYOUT_DIR) \
+               HANDOFF_DIR=$(ECO1_LAYOUT_DIR)/handoff
+
+.PHONY: eco1-handoff-views
 eco1-handoff:
-	$(MAKE) handoff handoff-check BUILD_DIR=$(ECO1_LAYOUT_DIR) HANDOFF_INPUT=$(ECO1_LAYOUT_DIR) HANDOFF_DIR=$(ECO1_LAYOUT_DIR)/handoff
+	$(MAKE) handoff handoff-check $(ECO1_HANDOFF)
+
+eco1-handoff-views:
+	$(MAKE) handoff $(ECO1_HANDOFF)
+
+# The views of release 1.1 follow those of 1.0 in the same command.
+ifeq ($(HANDOFF_RELEASE),)
+handoff: eco1-handoff-views
+endif
 
 # CI
 ci:

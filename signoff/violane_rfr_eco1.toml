@@ -1,4 +1,4 @@
-include = ["signoff/violane_rfr_eco1.limits.toml", "signoff/violane_rfr.power.toml"]
+include = ["signoff/violane_rfr_eco1.limits.toml", "signoff/violane_rfr.power.toml", "signoff/violane_rfr_eco1.except.toml"]
 design = "build/eco1/design.json"
 
 # Release 1.1 is the stream-table ECO on the routed database of release 1.0.
@@ -10,7 +10,7 @@ gds = "build/eco1/layout/final.gds"
 [frozen]
 start = "build/violane_rfr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 changes only the stream table's logic; the block's boundary and every cell the patch leaves are kept"
+reason = "release 1.1 changes only the stream table's logic, so the boundary and every cell that the patch leaves are kept; the except list (generated) names the start cells that the patch replaces: gates left dead once their loads moved to the new logic, and the two registers that 1.1 widens"
 
 # MODES
 [[mode]]

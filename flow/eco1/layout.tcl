@@ -4,6 +4,14 @@ source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/eco.tcl
 source $::env(ECO1_PATCH)
 
+# ECO settings: the target density of the new cells' spreading, and which wires are routed again
+# (changed: the nets of new and rewired cells; all: every wire, from the global routes).
+set eco_density 0.7
+set route_scope [expr {[info exists ::env(ECO1_ROUTE)] ? $::env(ECO1_ROUTE) : "changed"}]
+if {$route_scope ni {changed all}} {
+  error "eco: ECO1_ROUTE must be changed or all, not $route_scope"
+}
+
 # START
 # The routed database of the released layout, with its constraints and port buffers held as in the flow.
 read_timing_libraries
@@ -445,7 +453,10 @@ proc unrouted_touched {} {
   return $nets
 }
 
+# New cells are spread by incremental global placement among the locked cells of the released
+# layout, from their first places, and then legalized with those cells still locked.
 set locked [lock_start]
+global_placement -incremental -density $eco_density
 detailed_placement
 unlock $locked
 check_placement -verbose
@@ -460,17 +471,46 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/eco1.placed.paths.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/reports/eco1.placed.paths.txt
 global_route -start_incremental
+# Cells of the released layout are held during repair: it sizes and buffers only the new logic and
+# buffers nets, so that no released cell is resized or moved.
+set held_start {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_start $inst
+  }
+}
+set locked [lock_start]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $held_start {
+  $inst setDoNotTouch 0
+}
+unlock $locked
 set locked [lock_start]
 detailed_placement
 unlock $locked
 check_placement -verbose
 
 # REROUTE
+# With route_scope all, every signal and clock wire is taken off and the router works from the
+# global routes; else only the nets of new, resized or rewired cells are routed again.
 set nets [unrouted_touched]
+if {$route_scope eq "all"} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend nets $net
+    }
+  }
+}
 set handle [open $build_dir/reports/rerouted_nets.txt w]
 foreach net $nets {
   puts $handle [$net getName]
@@ -481,11 +521,55 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/eco1.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
+# REPAIR ON EXTRACTION
+# As in the flow's own ECO stage, slew, capacitance and hold are repaired again on the routed wires.
+# Released cells stay held and locked, and only the nets of new or moved cells are routed again. A
+# second round mends what the first one's buffers left on their own new wires.
+for {set round 1} {$round <= 2} {incr round} {
+  read_extracted eco1_route
+  set routed [cell_snapshot]
+  global_route -start_incremental
+  set held_start {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_start $inst
+    }
+  }
+  set locked [lock_start]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -hold -hold_margin $hold_margin
+  foreach inst $held_start {
+    $inst setDoNotTouch 0
+  }
+  unlock $locked
+  set locked [lock_start]
+  detailed_placement
+  unlock $locked
+  check_placement -verbose
+  set renets [touched_nets $routed]
+  foreach net $renets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $renets] nets routed again after repair round $round on extraction"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build_dir/reports/eco1.repair$round.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  foreach net $renets {
+    lappend nets $net
+  }
+}
+set nets [lsort -unique $nets]
+file delete $build_dir/eco1_route.spef
+
 # FINISH
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 save_stage final
+read_extracted final
+report_timing_summary final
 write_chains $build_dir/scan_chains.txt
 
 # PATCH SIZE

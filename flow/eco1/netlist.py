@@ -178,17 +178,80 @@ class Netlist:
         return name, pin
 
 
+def write_netlist(netlist, path, top):
+    """A plain copy of a netlist, every name escaped, for the comparison of a patched netlist."""
+    def name(text):
+        return text if text.startswith("1'") else "\\%s " % text
+
+    with open(path, "w") as out:
+        ports = netlist.inputs + netlist.outputs
+        out.write("module %s (%s);\n" % (top, ", ".join(name(p) for p in ports)))
+        for port in netlist.inputs:
+            out.write("  input %s;\n" % name(port))
+        for port in netlist.outputs:
+            out.write("  output %s;\n" % name(port))
+        nets = set()
+        for cell, pins in netlist.insts.values():
+            nets.update(pins.values())
+        for net in sorted(nets - set(ports)):
+            if not net.startswith("1'"):
+                out.write("  wire %s;\n" % name(net))
+        for inst, (cell, pins) in sorted(netlist.insts.items()):
+            buses = {}
+            plain = []
+            for pin, net in sorted(pins.items()):
+                found = re.match(r"(\w+)\[(\d+)\]$", pin)
+                if found:
+                    buses.setdefault(found.group(1), {})[int(found.group(2))] = net
+                else:
+                    plain.append(".%s(%s)" % (pin, name(net)))
+            for pin, bits in sorted(buses.items()):
+                parts = [name(bits[i]) if i in bits else "" for i in range(max(bits), -1, -1)]
+                plain.append(".%s({%s})" % (pin, ", ".join(parts)))
+            connections = ", ".join(plain)
+            out.write("  %s %s (%s);\n" % (cell, name(inst), connections))
+        out.write("endmodule\n")
+
+
+def random_word(text):
+    digest = b""
+    counter = 0
+    while len(digest) * 8 < WIDTH:
+        digest += hashlib.sha256(("%s#%d" % (text, counter)).encode()).digest()
+        counter += 1
+    return int.from_bytes(digest[:WIDTH // 8], "little")
+
+
+# Uniform patterns almost never make two wide fields equal, so a compare of offsets or handles would
+# look constant. In a quarter of the patterns each register field is mostly zeros, and in another
+# quarter mostly ones, the choice made per field, so that fields often meet.
 def leaf_value(key):
     if key == "const0":
         return 0
     if key == "const1":
         return MASK
-    digest = b""
-    counter = 0
-    while len(digest) * 8 < WIDTH:
-        digest += hashlib.sha256(("%s#%d" % (key, counter)).encode()).digest()
-        counter += 1
-    return int.from_bytes(digest[:WIDTH // 8], "little")
+    field = re.sub(r"\[\d+\]", "", key)
+    choice = random_word("field:" + field)
+    other = random_word("field2:" + field)
+    sparse_patterns = choice & other
+    dense_patterns = choice & ~other & MASK
+    uniform = random_word(key)
+    sparse = uniform
+    dense = uniform
+    for round in range(5):
+        word = random_word("%s/%d" % (key, round))
+        sparse &= word
+        dense |= word
+    return (uniform & ~choice) | (sparse & sparse_patterns) | (dense & dense_patterns)
+
+
+class LoopError(Exception):
+    """A combinational loop: the net, and the gate whose input closes it."""
+
+    def __init__(self, net, gate):
+        super().__init__("combinational loop through net %s at gate %s" % (net, gate))
+        self.net = net
+        self.gate = gate
 
 
 class Simulator:
@@ -215,6 +278,7 @@ class Simulator:
             return self.values[net]
         stack = [net]
         netlist = self.netlist
+        expanded = set()
         while stack:
             current = stack[-1]
             if current in self.values:
@@ -230,6 +294,11 @@ class Simulator:
             inputs = netlist.library[cell]["inputs"]
             missing = [pins[i] for i in inputs if i in pins and pins[i] not in self.values]
             if missing:
+                # An input that was opened and has no value yet lies on the path here: a loop.
+                looped = [m for m in missing if m in expanded]
+                if looped:
+                    raise LoopError(looped[0], name)
+                expanded.add(current)
                 stack.extend(missing)
                 continue
             values = {i: self.values[pins[i]] if i in pins else 0 for i in inputs}

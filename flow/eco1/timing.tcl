@@ -7,7 +7,7 @@ read_db $::env(ECO1_TIMING_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_extracted $name
+read_extracted ${name}_timing
 
 set report $build_dir/reports/$name.timing.txt
 set handle [open $report w]
@@ -22,4 +22,4 @@ report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
-file delete $build_dir/$name.spef
+file delete $build_dir/${name}_timing.spef
