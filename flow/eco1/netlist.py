@@ -156,12 +156,13 @@ class Netlist:
     # Points compared between netlists: register data, clock gate enables, macro inputs, outputs.
     def endpoints(self):
         points = {}
-        for name in self.flops:
+        # Sorted, since the order of the changed points decides which gates a patch keeps.
+        for name in sorted(self.flops):
             net = self.insts[name][1].get("D")
             points["reg:%s" % name] = net
-        for name in self.gates:
+        for name in sorted(self.gates):
             points["gate:%s" % name] = self.insts[name][1].get("ENA")
-        for name in self.macros:
+        for name in sorted(self.macros):
             for pin, net in self.insts[name][1].items():
                 if not pin.startswith("rd_out") and pin != "clk":
                     points["macro:%s:%s" % (name, pin)] = net
