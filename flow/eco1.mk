@@ -10,7 +10,7 @@ ECO1_LAYOUT     = $(ECO1_OUT)/layout
 ECO1_PATCH      = $(ECO1_LAYOUT)/patch.tcl
 ECO1_CELLS      = $(ECO1_OUT)/cells.json
 ECO1_LIBRARIES  = $(LAYOUT_LIBRARIES)
-ECO1_SCRIPTS    = flow/eco1/netlist.py flow/eco1/diff.py flow/eco1/rectify.py flow/eco1/patch.sh tools/eco1_prove.sh
+ECO1_PATCH_SCRIPTS = flow/eco1/netlist.py flow/eco1/diff.py flow/eco1/rectify.py flow/eco1/patch.sh tools/eco1_prove.sh
 ECO1_ENV        = DESIGN=$(DESIGN) BUILD_DIR=$(ECO1_LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
                   SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) LAYOUT_SDC_FILE=$(LAYOUT_SDC_FILE) \
                   STAGE_SDC_FILE=$(LAYOUT_SDC_FILE)
@@ -21,7 +21,7 @@ $(ECO1_START_V): $(ECO1_START)
 	@test -f $@
 
 # PATCH
-STAMP_FILES_$(ECO1_TAG)-patch = $(ECO1_START_V) $(ECO1_NETLIST) $(ECO1_DIFF)/points.json $(ECO1_SCRIPTS) $(ECO1_LIBRARIES)
+STAMP_FILES_$(ECO1_TAG)-patch = $(ECO1_START_V) $(ECO1_NETLIST) $(ECO1_DIFF)/points.json $(ECO1_PATCH_SCRIPTS) $(ECO1_LIBRARIES)
 $(STAMPS)/$(ECO1_TAG)-patch.sum: $(ECO1_START_V) $(ECO1_DIFF)/points.json
 
 $(ECO1_PATCH): $(STAMPS)/$(ECO1_TAG)-patch.sum
