@@ -150,7 +150,8 @@ Later probes found two more weaknesses, which stay open:
   none in the sustained window (run r07 in runs/).
 - A STAB_CMD open waits for a free lane of the stream table. Behind a stream of lookups it waited 650 to
   1,160 core cycles in the ``open_after_retire`` case, and the APB access stays in wait states for that
-  long, which a longer lookup stream would push past an APB master's time-out.
+  long, which a longer lookup stream would push past an APB master's time-out. Release 1.1 fixes it
+  (``cmd_hold``, below).
 
 Release 1.1 review
 ------------------
@@ -211,3 +212,10 @@ The review also asked that an open drop the row's parked ranges and kicks, since
 old stream would otherwise advance the new stream's offset over data that was never acknowledged. The
 interface states it and ``open_drops_waiting_advance`` covers it. The worst STAB_CMD wait is 6 core
 cycles, and the interface states 8.
+
+Two mutants of the 1.1 draw first survived the cases above: the drop of a forgotten row's parked
+ranges (hidden whenever a retry of that row reaches stage C, which drops the range itself) and a
+``cmd_issued`` that never sets (which holds the merge until the answer, not until the issue). The
+cases ``forget_drops_parked`` (the side table stays full of other rows while a row loses a range with
+all eight parking entries its own) and ``stab_cmd_walk_rate`` (the walk rate at the requeue port under
+back-to-back commands, against three lost cycles a command) catch them.

@@ -112,3 +112,13 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 388,094
      -
      - r09_stream_table_eco.rst
+   * - r10
+     - 4b1e872
+     - stream-table ECO on r08's routed database, closed, with sign-off
+     - +21.4 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0
+     - 16,264
+     - r10_stream_table_eco.rst
