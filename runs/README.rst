@@ -5,8 +5,8 @@ Each row is one run of the flow or of the sign-off that decided something.
 Timing figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
 and at the fast corner (FF) for hold, in ps, from the flow's own reports
 unless the row says sign-off.
-``signoff.csv`` holds the main figures of run r08, written by
-``signoff run signoff/violane_rfr.toml --record``. Area is the standard-cell area in um2 without
+``signoff.csv`` holds the main figures of run r08 (release 1.0) and of run r10 (release 1.1), written by
+``signoff run`` with ``--record``. Area is the standard-cell area in um2 without
 fill, taps and macros (15,449 um2 of macros come on top).
 
 .. list-table::
@@ -113,12 +113,12 @@ fill, taps and macros (15,449 um2 of macros come on top).
      -
      - r09_stream_table_eco.rst
    * - r10
-     - 4b1e872
-     - stream-table ECO on r08's routed database, closed, with sign-off
-     - +21.4 (sign-off)
+     - 4053d99, b3516ec
+     - stream-table ECO on r08's routed database, closed; clean-checkout sign-off of both levels
+     - +23.7 (sign-off)
      - 0
      - +10.9 (sign-off)
      - 0
      - 0
-     - 16,264
+     - 16,271
      - r10_stream_table_eco.rst
