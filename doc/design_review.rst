@@ -218,4 +218,5 @@ ranges (hidden whenever a retry of that row reaches stage C, which drops the ran
 ``cmd_issued`` that never sets (which holds the merge until the answer, not until the issue). The
 cases ``forget_drops_parked`` (the side table stays full of other rows while a row loses a range with
 all eight parking entries its own) and ``stab_cmd_walk_rate`` (the walk rate at the requeue port under
-back-to-back commands, against three lost cycles a command) catch them.
+back-to-back commands, against three lost cycles a command) catch them. The layout of 1.1 passed its release
+run in run r10.
