@@ -5,7 +5,7 @@ SBY          ?= sby
 PROOF_TIME   := 300
 PROOF_JOBS   := 2
 
-.PHONY: proof-mutant29 proof-mutant29-bad
+.PHONY: proof-mutant29 proof-mutant29-bad proof-mutant107 proof-mutant107-bad
 
 # WALKER COPIES
 # The hop timing property is SVA, which the formal front end does not read, so it is cut from
@@ -46,3 +46,43 @@ proof-mutant29-bad: $(PROOF_SRC)/rfr_walker.sv $(PROOF_SRC)/rfr_walker_bad.sv
 	test -f $(PROOF_BUILD)/walker_bad/FAIL
 	ls $(PROOF_BUILD)/walker_bad/engine_0/trace*.vcd
 	grep '_equal at ' $(PROOF_BUILD)/walker_bad/FAIL
+
+# PACKET MAP COPIES
+# Every copy lacks the slot-state flops, whose outputs the proof leaves free and equal. Mutant 107
+# then loads the read select on every access; the bad copy loads it on writes alone, so that a
+# read's entry comes from the macro of the last write.
+PROOF_PMAP_SBY    := model/pmap_mutant107.sby
+PROOF_SLOTS       := /^  \/\/ SLOT STATES$$/,/^  assign chk_state  = /d
+PROOF_READ_SELECT := ^\(    end else if (acc_valid & \)~acc_write) begin$$
+PROOF_PMAP_RENAME := s/^module rfr_pmap$$/module rfr_pmap_mutant/
+
+$(PROOF_SRC)/rfr_pmap_cut.sv: rtl/rfr_pmap.sv model/proof.mk
+	mkdir -p $(@D)
+	sed '$(PROOF_SLOTS)' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 22
+	! grep -n 'slot_state\b' $@
+
+$(PROOF_SRC)/rfr_pmap_mutant107.sv: $(PROOF_SRC)/rfr_pmap_cut.sv model/proof.mk
+	sed -e "s/$(PROOF_READ_SELECT)/\1~1'b0) begin/" -e '$(PROOF_PMAP_RENAME)' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+	grep -qx "    end else if (acc_valid & ~1'b0) begin" $@
+
+$(PROOF_SRC)/rfr_pmap_bad.sv: $(PROOF_SRC)/rfr_pmap_cut.sv model/proof.mk
+	sed -e 's/$(PROOF_READ_SELECT)/\1acc_write) begin/' -e '$(PROOF_PMAP_RENAME)' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+	grep -qx '    end else if (acc_valid & acc_write) begin' $@
+
+# The event pipeline and the packet map of both copies, with the memories cut out. The reach task
+# shows the read selects coming apart and a job decided after that.
+proof-mutant107: $(PROOF_SRC)/rfr_pmap_cut.sv $(PROOF_SRC)/rfr_pmap_mutant107.sv
+	PROOF_SRC=$(PROOF_SRC) timeout $(PROOF_TIME) $(SBY) -f -j $(PROOF_JOBS) --prefix $(PROOF_BUILD)/pmap $(PROOF_PMAP_SBY) mutant107 reach
+	test -f $(PROOF_BUILD)/pmap_mutant107/PASS
+	test -f $(PROOF_BUILD)/pmap_reach/PASS
+	grep -h 'successful proof\|reached cover' $(PROOF_BUILD)/pmap_mutant107/logfile.txt $(PROOF_BUILD)/pmap_reach/logfile.txt
+
+# The same proof on a packet map that differs must fail with a trace in which an output differs.
+proof-mutant107-bad: $(PROOF_SRC)/rfr_pmap_cut.sv $(PROOF_SRC)/rfr_pmap_bad.sv
+	! PROOF_SRC=$(PROOF_SRC) timeout $(PROOF_TIME) $(SBY) -f -j $(PROOF_JOBS) --prefix $(PROOF_BUILD)/pmap $(PROOF_PMAP_SBY) bad
+	test -f $(PROOF_BUILD)/pmap_bad/FAIL
+	ls $(PROOF_BUILD)/pmap_bad/engine_0/trace*.vcd
+	grep '_equal at ' $(PROOF_BUILD)/pmap_bad/FAIL

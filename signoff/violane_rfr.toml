@@ -78,7 +78,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 mode = "func"
 
 # MUTANTS
-# Two drawn mutants survive, one proved and one argued equivalent. The configuration has no key
+# Two drawn mutants survive, both proved equivalent. The configuration has no key
 # for a single mutant, so their reasons stand here.
 # - rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: proved equivalent by
 #   k-induction (make proof-mutant29, model/walker_mutant29.sv). The original and the mutant run
@@ -88,10 +88,15 @@ mode = "func"
 #   return_valid. Hop latency, kills, takes, pops and data are left free. A hop is asked for only
 #   with the tail entry free, so the tail loaded on a retry stays invalid until a push reloads it.
 #   make proof-mutant29-bad shows the same proof failing on a walker that loads the tail on retries.
-# - rtl/rfr_pmap.sv:85, acc_write stuck at 0 in read_macro: rd_entry enters p2.entry only when the
-#   event in p1 is not a record, so the access of the cycle before was a read, which loads
-#   read_macro alike in both. After a record write, p2 holds that record with its own entry or is
-#   invalid, and nothing reads the entry without p2.valid. This rests on that argument alone.
+# - rtl/rfr_pmap.sv:85, acc_write stuck at 0 in read_macro: proved equivalent by k-induction
+#   (make proof-mutant107, model/pmap_mutant107.sv). The event pipeline with the original and with
+#   the mutant packet map run side by side from one reset on the same free inputs, and every
+#   output is equal in every cycle, job_entry whenever job_valid is up. The select is loaded alike
+#   for every access that feeds a valid event other than a record, and nothing reads p2's entry
+#   without p2.valid. The memories and slot-state flops, which the mutant does not touch, are cut
+#   out: their outputs are free and equal in both copies, and their inputs are asserted equal. The
+#   proof assumes of the rest only that the reclaim block reads job_entry when job_valid is up.
+#   make proof-mutant107-bad shows the same proof failing on a map that loads the select on writes.
 
 # FAULTS
 # Each patch is a mutant that the draw once left alive, and each is caught by a directed case.
