@@ -1,6 +1,6 @@
-BENCH_TESTS  ?= workload pool ackrace rates acks dedup slots regs resets random
+BENCH_TESTS  ?= workload pool ackrace rates acks dedup slots regs resets random stab
 BENCH_SEED   ?= 1
-BENCH_PERIOD ?= 1.111
+BENCH_PERIOD ?= 1.0
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 4
 BENCH_DESIGN ?= design.json
@@ -50,7 +50,7 @@ bench-poppy-%: $(BENCH_DIR)/poppy.f
 # Each case file names its run on a 'Run:' line, with the plusargs in
 # parentheses, and the message of the check on a 'Fails with:' line. The
 # target passes only when that run fails with that message.
-BENCH_BAD ?= loss_port_starved apb_abandoned_transfer
+BENCH_BAD ?= loss_port_starved apb_abandoned_transfer stab_cmd_bound_short
 
 bench-bad: $(addprefix bench-bad-,$(BENCH_BAD))
 
