@@ -29,7 +29,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "clk", "period_ns": 1.000, "target_ns": 1.000},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -42,16 +42,17 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=pool +seed=2",
-      "+test=ackrace +seed=3",
-      "+test=rates +seed=4",
-      "+test=acks +seed=5",
-      "+test=dedup +seed=6",
-      "+test=slots +seed=7",
-      "+test=regs +seed=8",
-      "+test=resets +seed=9",
-      "+test=random +seed=10"
+      "+test=workload +seed=1 +period_ns=1.0",
+      "+test=pool +seed=2 +period_ns=1.0",
+      "+test=ackrace +seed=3 +period_ns=1.0",
+      "+test=rates +seed=4 +period_ns=1.0",
+      "+test=acks +seed=5 +period_ns=1.0",
+      "+test=dedup +seed=6 +period_ns=1.0",
+      "+test=slots +seed=7 +period_ns=1.0",
+      "+test=regs +seed=8 +period_ns=1.0",
+      "+test=resets +seed=9 +period_ns=1.0",
+      "+test=random +seed=10 +period_ns=1.0",
+      "+test=stab +seed=11 +period_ns=1.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

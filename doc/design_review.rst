@@ -220,3 +220,72 @@ cases ``forget_drops_parked`` (the side table stays full of other rows while a r
 all eight parking entries its own) and ``stab_cmd_walk_rate`` (the walk rate at the requeue port under
 back-to-back commands, against three lost cycles a command) catch them. The layout of 1.1 passed its release
 run in run r10.
+
+Release 2.0 plan at 1 GHz
+-------------------------
+
+Release 2.0 has the function of release 1.1 at a 1 GHz speed grade (``clk`` at 1.000 ns), with the same
+outline, macros, pins and port budgets. Its plan was reviewed against the requirements and the locked
+limits of the new level. The faults found, and the plan's fix for each, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Edge 1 to 2 of the hop is still short, so the die is widened or ``rq_ready`` is moved along the
+       east edge to close its port path. The locked die-area goal then fails, and the pin-order
+       comparison with 1.0 fails on every run.
+     - serious
+     - The outline and the pin sides stay as they are. A pin moves along its edge only for a port path
+       that cannot close otherwise, and is listed with its report line in the Violane-RFR integration
+       notes. The pin-order check accepts exactly the listed pins.
+     - die-area goal, ``make check-pins`` (``scripts/pin_order.py`` against
+       ``flow/violane_rfr/pins_1v0.txt``), seen to fail on two swapped south-edge bits by
+       ``make check-pins-bad``
+   * - G2
+     - The first commit applies the patches and nothing more. It fails the lock because the 1 GHz limits
+       file is missing, and ``make eco1-src`` and ``make eco1-check`` apply the patches again to sources
+       that already hold them and fail, so nothing lands. From then on an in-tree checkout of the 1.1
+       commit fails the lock too.
+     - serious
+     - The first landing copies in the locked files and takes the release 1.1 steps out of CI and the
+       Makefile. The README states that 1.0 and 1.1 are rebuilt from commit ba6a63e outside the project
+       tree.
+     - CI on the first landing
+   * - G3
+     - A new mutant survivor within the bars is given a row in the pending list. The row covers nothing,
+       because the mutants check judges only its ``all`` and ``control`` items, and the run fails on the
+       unused row.
+     - serious
+     - A survivor within the bars is named with its reason or its proof in the comments of the sign-off
+       configuration. A pending row is added only when an item fails.
+     - mutants check of the release run
+   * - G4
+     - Useful skew at the macros or at the walker registers only moves slack between hop segments. Edge
+       1 to 2 gains only from a later clock at the bank address registers, which costs hold at FF on the
+       paths into those registers (one at +10.4 ps in the 900 MHz run). The skew figure also counts any
+       scripted offset.
+     - moderate
+     - Edge 2 is the only lever for that segment, and its hold cost is checked with it. The skew aim
+       applies to the spread left around the scripted offsets.
+     - hop measurement at both corners, hold in both modes, clock skew measurement
+   * - G5
+     - The layout misses 1.000 ns and the plan asks for the period at which the database signs off. The
+       limits of this level accept no longer period and the 1.111 ns configurations are gone, so no
+       such period exists.
+     - moderate
+     - A timing run of our own gives the period at which setup is met, named as such, and the README
+       states plainly that 2.0 is not signed off.
+     - README status, the named timing run
+
+The review also recomputed, at 1.000 ns, the worst path (about -87 to -90 ps on the 900 MHz layout), the
+hop segments (only edge 1 to 2 is negative, at about -35 ps), the through bus (+8 ps on the north pin
+segment), the port budgets (352 ps inside the block for send and requeue), the IR drop (about 1.5%) and
+the clock crossings at 1 GHz, and found the locked limits and the locked testbench consistent with the
+plan.

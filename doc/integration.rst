@@ -8,8 +8,9 @@ It has signal pins on all four edges, routes its signals on M1 to M7 and carries
 M9. Its behaviour at the ports is given in the Violane-RFR interface note and its floorplan in the
 Violane-RFR specification.
 
-Every figure in this note comes from the routed database and the sign-off run of run |run|, which
-signed off (SIGNOFF PASS). The tables are generated from the database, so they follow a later run by the
+Every figure in this note comes from the routed database and the sign-off run of run |run|. Until
+the release 2.0 run regenerates them, the tables are those of release 1.0 at 900 MHz, which has the
+same pins and outline. The tables are generated from the database, so they follow a later run by the
 one command in section Regenerating. Figures that rest on the typical-only view of the SRAM macros are
 marked as estimates.
 
@@ -26,7 +27,7 @@ vector is placed in the order in which its range is written, so ``[31:0]`` start
 Clocks and resets
 -----------------
 
-``clk`` runs at 900 MHz (1111 ps) and ``pclk`` at 100 MHz, asynchronous to each other. In shift mode
+``clk`` runs at 1 GHz (1000 ps) and ``pclk`` at 100 MHz, asynchronous to each other. In shift mode
 both run at 10 ns. The slice expects balanced clocks at its pins and adds its own insertion delay, which
 the timing models carry. Insertion is the late arrival at the clock pins of flops and macros with the 5%
 derate, and skew is the spread of those arrivals. The specification sets no skew limit, and the flow's
@@ -193,53 +194,10 @@ The model stands for each port's wire by one pin capacitance, which the top's dr
 Where the first cell of a port sits far from its pin, the model therefore reads setup worse and hold
 better than the routed block does, which is why the most loaded pin of each interface is sampled.
 
-Release 1.1
------------
+Moved pins
+----------
 
-Release 1.1 is a functional ECO of the stream table on the routed database of release 1.0. Its pins,
-pin order, ports and outline are those of 1.0, and every 1.0 cell that the patch keeps stands where it
-stood. The sign-off of run r10 checks this against the 1.0 DEF ([frozen] with ports, pins, pin_order,
-outline and placement), so the pin tables above hold for both releases. ``make handoff`` writes the
-views of 1.1 into ``build/eco1/layout/handoff`` after those of 1.0, with the same names and checks.
-
-Figures of 1.1 from run r10, where they differ from the tables above (ps unless stated). The sign-off
-figures are those of its clean-checkout run, the others come from the own checks on the layout of
-commit b3516ec.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 1.0 (r08)
-     - 1.1 (r10)
-   * - Setup, func, SS (sign-off)
-     - +23.8
-     - +23.7
-   * - Hold, func and shift, FF (sign-off)
-     - +8.1
-     - +10.9
-   * - ``clk`` insertion at SS, and skew
-     - 361.3 to 392.9, 31.5
-     - 354.0 to 391.7, 37.7
-   * - ``clk`` insertion at FF, and skew
-     - see Clocks and resets
-     - 204.1 to 229.0, 24.8
-   * - List hop, worst segment setup at SS, hold at FF
-     - +75.6, +17.8
-     - +72.0, +17.4
-   * - Through bus, setup at SS, hold at FF
-     - +119.0, +32.4
-     - +120.2, +26.6
-   * - VDD drop from the feed points (sign-off)
-     - 1.39%
-     - 1.39%
-   * - View check, most a port's model reads tighter than sign-off
-     - see View check
-     - 29.1 (SS), 11.6 (TT), 14.1 (FF), no port looser, 110 ports at each corner
-
-The larger skew comes from the 644 new registers, which take clock leaves of the nearest registers
-on the same clock or clock gate. The specification sets no skew limit, and the clocks check of
-sign-off passes.
+.. include:: integration/moved_pins.rst
 
 Regenerating
 ------------

@@ -31,7 +31,7 @@ exception is ``rq_valid``, which can fall without a transfer (see Kill).
      - in
      - 1
      -
-     - core clock, 900 MHz (1111 ps)
+     - core clock, 1 GHz (1000 ps)
    * - ``rst_n``
      - in
      - 1
@@ -237,8 +237,8 @@ Stream table row (128 bits, as seen through STAB_DATA0 to STAB_DATA3).
      - highest flow-control value sent
    * - [124]
      - trim_lost
-     - release 1.1: an acknowledged range of the row was forgotten, and the row keeps no range above A
-       until it is opened. A status bit, which a STAB_CMD write leaves as it was (release 1.0: spare)
+     - an acknowledged range of the row was forgotten, and the row keeps no range above A until it is
+       opened. A status bit, which a STAB_CMD write leaves as it was
    * - [127:125]
      - spare
      - written and read back, no effect
@@ -427,16 +427,16 @@ packet, in list order, after the ack. For a range [off, end):
 * off > A: the range is kept in the side table, merged with any range of the same row that it overlaps or
   touches.
 
-The side table holds eight ranges for all rows together. In release 1.1 a range that finds no range of
-its row to merge with and no free entry waits in a parking buffer of eight entries. A parked range is
-tried again when the side table has a free entry, when an ACK_ADVANCE moves its row's A to or past its
-start, and when a range of its row is kept or extended in the side table. It is not tried while an
-ACK_ADVANCE of its row is in the stream table's pipeline. A retried range that now starts at or below A
-moves A as above, one that still starts above A is kept or merged if there is room, and otherwise it
-stays parked, so a retried range is never forgotten. When the ninth row's gap is acknowledged while
-eight other rows hold the side table, its A therefore moves past the gap and then to the end of its
-parked range. Parked ranges of one row are not merged with each other, so the store holds sixteen
-ranges (eight merged side table ranges and eight parked ones), not sixteen rows.
+The side table holds eight ranges for all rows together. A range that finds no range of its row to merge
+with and no free entry waits in a parking buffer of eight entries. A parked range is tried again when
+the side table has a free entry, when an ACK_ADVANCE moves its row's A to or past its start, and when a
+range of its row is kept or extended in the side table. It is not tried while an ACK_ADVANCE of its row
+is in the stream table's pipeline. A retried range that now starts at or below A moves A as above, one
+that still starts above A is kept or merged if there is room, and otherwise it stays parked, so a
+retried range is never forgotten. When the ninth row's gap is acknowledged while eight other rows hold
+the side table, its A therefore moves past the gap and then to the end of its parked range. Parked
+ranges of one row are not merged with each other, so the store holds sixteen ranges (eight merged side
+table ranges and eight parked ones), not sixteen rows.
 
 A range is forgotten only when it is new (not a retry), its row is not trim_lost, it finds no range of
 its row to merge with, the side table is full and all eight parking entries are taken. The write of
@@ -449,10 +449,6 @@ as it was. A range whose gap is never acknowledged keeps its entry until its row
 never makes dedup drop data that was not acknowledged, since dedup trims against A alone.
 
 ``adv_ready`` never depends on the side table or the parking buffer.
-
-Release 1.0 differs in one respect. Its retry buffer has two entries, tried only when the side table has
-a free entry, and a forgotten range does not set trim_lost, so its row's later ranges keep side table
-entries that can never fold.
 
 The advance of one packet's ack is not bounded in time (reclaim reads the list one descriptor per hop).
 Every requeued STREAM frame therefore satisfies: its new value is at or below the highest acknowledged
@@ -592,18 +588,16 @@ A write to STAB_CMD completes (``apb_pready`` = 1) only when the command is done
 
 * read: STAB_DATA0 to STAB_DATA3 then hold the row.
 * write: the row is replaced by STAB_DATA0 to STAB_DATA3, except bit 124 (trim_lost), which keeps its
-  value in release 1.1. The side table and the parking buffer are not touched.
+  value. The side table and the parking buffer are not touched.
 * open: the row is cleared (ack_off, fc_value and trim_lost 0), and its side table ranges and any
   queued, parked or waiting ACK_ADVANCE of that row are dropped.
 * op 0: no command, the write completes at once.
 
-In release 1.1 a command that waits in the stream table holds the frame merge, so no LOOKUP issues
-from the next cycle on, and ACK_ADVANCE and FC_RECORD already wait while a command is pending. The
-stream table answers a command within 8 core cycles of taking it, whatever the traffic, and the merge
-loses at most three cycles of frames for each command. The APB access to STAB_CMD then has at most 6
-wait states, against 4 for any other core register, since 8 core cycles can span two pclk edges. In
-release 1.0 the command waited for a cycle that LOOKUP left free, which a stream of lookups can put off
-without bound.
+A command that waits in the stream table holds the frame merge, so no LOOKUP issues from the next cycle
+on, and ACK_ADVANCE and FC_RECORD already wait while a command is pending. The stream table answers a
+command within 8 core cycles of taking it, whatever the traffic, and the merge loses at most three
+cycles of frames for each command. The APB access to STAB_CMD then has at most 6 wait states, against 4
+for any other core register, since 8 core cycles can span two pclk edges.
 
 Software opens a handle before it is reused for a new stream, and only after every packet that holds a
 frame of the old stream has been retired (LIST_RECLAIMED has counted it). If a packet of the old stream
@@ -651,7 +645,7 @@ Where requests meet
    * - STAB_CMD on a row with traffic
      - ordered with the other operations of that row, open drops the row's waiting and parked advances
        and clears trim_lost
-   * - STAB_CMD during a stream of lookups (release 1.1)
+   * - STAB_CMD during a stream of lookups
      - the command issues ahead of the next lookup, which waits in its walker queue, and is answered
        within 8 core cycles
    * - A parked range and an advance of its row that moves A to or past its start
@@ -699,8 +693,8 @@ directly, one edge after it falls, and release still passes the synchronizer.
      -
      - the through bus is not reset
 
-A core reset empties the side table and, in release 1.1, the parking buffer with its kicks and any
-command waiting in the stream table. Init then clears every row, trim_lost included.
+A core reset empties the side table, the parking buffer with its kicks and any command waiting in
+the stream table. Init then clears every row, trim_lost included.
 
 A transfer that starts while the APB side is still leaving reset is held with ``apb_pready`` = 0 and
 completes normally afterwards. After a core reset the first access that needs the core and completes

@@ -5,8 +5,8 @@ Violane-RFR regenerates QUIC frames for retransmission in one transport slice. T
 records every sent packet as a linked list of 128-bit frame descriptors. On a loss, a walker reads the
 list through a crossbar, dedup trims each frame against the acknowledged state of its stream, and the
 survivors go to the transmit scheduler. On an ack, reclaim advances the acknowledged offsets and returns
-the descriptors to the free lists. The block is one flat level, ``violane_rfr``, on ASAP7 at 900 MHz
-(1111 ps), with about 50,000 cells and 22 SRAM macros. The behaviour at the ports and registers is in
+the descriptors to the free lists. The block is one flat level, ``violane_rfr``, on ASAP7 at 1 GHz
+(1000 ps), with about 50,000 cells and 22 SRAM macros. The behaviour at the ports and registers is in
 the Violane-RFR interface note, and the requirements are in "Violane-RFR requirements".
 
 Figures marked (est.) rest on the macros' typical-only timing view or on the cell area before trial
@@ -74,7 +74,7 @@ Units
      - clip, drop or pass, kill filter
    * - ``rfr_stab``
      - 1
-     - operation pipeline, forwarding, write buffer, side table of eight ranges, retry buffer of two
+     - operation pipeline, forwarding, write buffer, side table of eight ranges, parking buffer of eight
    * - ``rfr_requeue``
      - 1
      - credit-based output queue, drop markers, release channel, port register with the kill copy
@@ -121,7 +121,7 @@ is the link of the last read, so a seventh station would only cost throughput.
      - short wire from the centre to the walker
 
 The segment budgets follow from the period less 30 ps of setup uncertainty, with a 5% derate on cell and
-wire delay: (1111 - 30) / 1.05 = 1030 ps. The macros have a typical view only (218 ps clock to output,
+wire delay: (1000 - 30) / 1.05 = 924 ps. The macros have a typical view only (218 ps clock to output,
 50 ps setup), so they carry a 10% derate, which gives 240 ps and 55 ps.
 
 .. list-table::
@@ -130,7 +130,7 @@ wire delay: (1111 - 30) / 1.05 = 1030 ps. The macros have a typical view only (2
 
    * - Segment
      - Content
-     - Estimate against 1030 ps
+     - Estimate against 924 ps
    * - 0 to 1
      - request mux and grant for up to nine requesters
      - about 300 ps (est.)
@@ -213,14 +213,13 @@ Stream table:
   the buffer's entries, so the buffer never overflows.
 * The side table keeps ranges of one handle merged, so one fold pass reaches every range at or below a
   new offset.
-* Release 1.1 (the stream-table ECO) parks a range that finds the side table full in a buffer of eight
-  entries. A parked entry issues again, ahead of the ACK_ADVANCE queue head, when the side table has a
-  free entry or when its kick bit is set, and never while an ACK_ADVANCE of its handle is in stage R or
-  C. An advance that moves A kicks the parked entries of that row whose start it reached, compared a
-  cycle later from registered copies of the handle and the new A. Keeping or extending a side range
-  kicks every parked entry of the row, so parked ranges that touch it merge and leave. The issue of an
-  entry clears its kick, with the set taking precedence. A retried range stays in its own entry when
-  it finds no room.
+* A range that finds the side table full is parked in a buffer of eight entries. A parked entry issues
+  again, ahead of the ACK_ADVANCE queue head, when the side table has a free entry or when its kick bit
+  is set, and never while an ACK_ADVANCE of its handle is in stage R or C. An advance that moves A kicks
+  the parked entries of that row whose start it reached, compared a cycle later from registered copies
+  of the handle and the new A. Keeping or extending a side range kicks every parked entry of the row, so
+  parked ranges that touch it merge and leave. The issue of an entry clears its kick, with the set
+  taking precedence. A retried range stays in its own entry when it finds no room.
 * A new range that finds the side table and all eight parking entries full is forgotten. Stage C then
   writes its row with trim_lost (bit 124) set and clears every side entry and parking entry of that
   handle in the same cycle. A trim_lost row still moves A on an in-order range and keeps nothing above
@@ -229,16 +228,13 @@ Stream table:
 * ``adv_ready`` never waits on the side table or the parking buffer, because holding it can deadlock
   (see Models).
 * While a STAB_CMD waits to issue, ``cmd_hold`` stops the merge from taking a frame, so the command
-  finds its lane free within three cycles and is answered within 6, which the interface states as 8
-  (release 1.1). The command costs the walk at most three frames.
-* Release 1.0 has a retry buffer of two, tried only when a side entry frees, no trim_lost and no
-  ``cmd_hold``. A range that finds both full is forgotten, and its row's later ranges then hold side
-  entries that can never fold.
+  finds its lane free within three cycles and is answered within 6, which the interface states as 8.
+  The command costs the walk at most three frames.
 
 Clocks and resets
 -----------------
 
-``clk`` (1111 ps) has its root at the west edge and reaches about 17,000 flops and all 22 macros.
+``clk`` (1000 ps) has its root at the west edge and reaches about 17,000 flops and all 22 macros.
 ``pclk`` (10 ns) clocks a few hundred flops of ``rfr_csr`` at the west edge. The two are asynchronous,
 and every crossing goes through ``rfr_sync`` in a request and acknowledge handshake with held data.
 Clock gates are ``rfr_clock_gate`` cells with ``scan_en`` on their test pin.
@@ -249,7 +245,7 @@ to reach the logic.
 
 * ``rst_n`` must stay low for at least 8 clk cycles. The three edges of the synchronizer need the input
   held across them, the asynchronous input can miss one edge, and the rest is margin. Init then stretches
-  core_ready low for about 260 cycles, which is about 29 pclk cycles, so the APB side always sees a core
+  core_ready low for about 260 cycles, which is about 26 pclk cycles, so the APB side always sees a core
   reset even when ``rst_n`` is short.
 * ``presetn`` must stay low for at least 8 pclk cycles. Three edges reach the APB logic, and the
   handshake needs the core-side acknowledge to return to idle (two clk edges and two pclk edges back)
@@ -357,13 +353,13 @@ leaves the south edge at the x where it entered the north edge. From the north s
 west half turn to the west corridor and those of the east half to the east corridor, run south on M5 and
 M7, and turn back to their own x at the south station. This keeps the 577 wires out of the centre, where
 1,024 bank read wires converge. The longest station-to-station wire is about 105 + 178 + 105 = 390 um
-(est.), inside one 1030 ps segment with repeaters.
+(est.), inside one 924 ps segment with repeaters.
 
 Port budgets
 ------------
 
 An interface's budget covers both of its directions, counts from the mean clock arrival at the port
-registers, and leaves (1111 - 30 - budget) / 1.05 of underated delay inside the block.
+registers, and leaves (1000 - 30 - budget) / 1.05 of underated delay inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -375,15 +371,15 @@ registers, and leaves (1111 - 30 - budget) / 1.05 of underated delay inside the 
      - Register
    * - loss, ack
      - 450 ps
-     - 601 ps
+     - 495 ps
      - port registers in the west column
    * - send, requeue
      - 600 ps
-     - 458 ps
+     - 352 ps
      - skid buffer and port register in the east column
    * - through bus
      - 500 ps
-     - 553 ps
+     - 448 ps
      - stations in the north and south strips
    * - APB
      - 4 ns of 10 ns
@@ -391,7 +387,7 @@ registers, and leaves (1111 - 30 - budget) / 1.05 of underated delay inside the 
      - APB registers in the west column
    * - test, functional mode
      - 600 ps
-     - 458 ps
+     - 352 ps
      - 
    * - every port, shift mode
      - 4 ns of 10 ns
@@ -399,7 +395,7 @@ registers, and leaves (1111 - 30 - budget) / 1.05 of underated delay inside the 
      - 
 
 The tightest output is ``rq_valid``: the kill copy's compare of slot and gen against the port register
-and one AND must fit in 458 ps, which is why the copy sits beside the port register.
+and one AND must fit in 352 ps, which is why the copy sits beside the port register.
 
 Power grid
 ----------
@@ -429,7 +425,8 @@ Models
 ------
 
 The descriptor lifecycle and the stream table pipeline are model-checked with rumur (``make model``, run
-outside CI). They take about 65 s and 25 s on four threads, and the release 1.1 model about 105 s.
+outside CI). They take about 65 s and 25 s on four threads, and the stream table's clock-level model
+about 105 s.
 
 ``model/lifecycle.m`` exchanges messages between the sender, the decision stage, two walkers, their queues,
 a two-entry requeue queue, the release channel and reclaim jobs, over two slots, two generations and one
@@ -443,22 +440,22 @@ offsets 0 to 3, a side table of one range, a retry buffer of one and a write buf
 that every operation computes on the newest row, that the offset never passes an unacknowledged gap,
 that the table is written back and complete when quiet, and that the queues drain.
 
-``model/stab_eco1.m`` steps the release 1.1 stream table one clock at a time over three rows (two in
-one macro), offsets 0 to 3, a side table of one range, two parking entries with kick bits, a write
-buffer of three rows, trim_lost per row and an open of one row. Upstream, two reclaim jobs each hold
-their list until the reclaim advance queue is empty, and an ack waits for a free job. The retry is
-chosen a cycle ahead, and never while an advance of its row issues or is in stage R. A move of A kicks
-the parked entries of its row that start at or below the new A one cycle after stage C, and a range
-kept or extended in the side table kicks every parked entry of its row. It checks that every operation
-computes on the newest row, that the offset never passes an unacknowledged gap, that a row that is not
-trim_lost holds every acknowledged range above its offset and folds it once the gap is acknowledged,
-and that in a quiet table its parked ranges lie above its offset and touch none of its side ranges. It
-also checks that a trim_lost row holds no range, that no retry is in flight when its row is forgotten,
-that the queues drain while every job waits behind a full side table and parking, and that a command
-is answered within 8 cycles under a lookup every cycle (the model's worst case is 7, with one more
-write stage than the RTL). It leaves out flow-control records, overlapping ranges, STAB_CMD read and
-write, and acks of more than one advance, so the rule that a write keeps trim_lost is not modelled. It
-explores 7.6 million states in about 105 s on four threads.
+``model/stab_eco1.m`` is the stream table's clock-level model. It steps the table one clock at a time
+over three rows (two in one macro), offsets 0 to 3, a side table of one range, two parking entries with
+kick bits, a write buffer of three rows, trim_lost per row and an open of one row. Upstream, two reclaim
+jobs each hold their list until the reclaim advance queue is empty, and an ack waits for a free job. The
+retry is chosen a cycle ahead, and never while an advance of its row issues or is in stage R. A move of
+A kicks the parked entries of its row that start at or below the new A one cycle after stage C, and a
+range kept or extended in the side table kicks every parked entry of its row. It checks that every
+operation computes on the newest row, that the offset never passes an unacknowledged gap, that a row
+that is not trim_lost holds every acknowledged range above its offset and folds it once the gap is
+acknowledged, and that in a quiet table its parked ranges lie above its offset and touch none of its
+side ranges. It also checks that a trim_lost row holds no range, that no retry is in flight when its row
+is forgotten, that the queues drain while every job waits behind a full side table and parking, and that
+a command is answered within 8 cycles under a lookup every cycle (the model's worst case is 7, with one
+more write stage than the RTL). It leaves out flow-control records, overlapping ranges, STAB_CMD read
+and write, and acks of more than one advance, so the rule that a write keeps trim_lost is not modelled.
+It explores 7.6 million states in about 105 s on four threads.
 
 What the models found:
 
@@ -468,15 +465,13 @@ What the models found:
 * Holding ``adv_ready`` low while the retry buffer is full deadlocks. A range waits in the retry buffer
   for an entry, the side table is full of ranges above their offsets, and the advance that would fold one
   of them cannot enter. We forget the range instead.
-
-* Release 1.1: holding ``adv_ready`` low while parking is full deadlocked, with the gap-closing ack
-  in the reclaim queue behind the held channel and its job unable to retire. Without kicks a parked
-  range stayed below its offset for good, and kicks from new advances alone were not enough, so a
-  retried advance that moves the offset kicks too. A kick that left out the entry starting exactly at
-  the new offset left that range parked, and without the kick on insert a quiet table kept a parked
-  range beside the side range of its row that it touched. Without the retry block a retry reached
-  stage C after its row had been forgotten. Each rule was removed once in a scratch copy and the model
-  failed.
+* The clock-level model found the same deadlock with parking full, where the gap-closing ack waited in
+  the reclaim queue behind the held channel and its job could not retire. Without kicks a parked range
+  stayed below its offset for good, and kicks from new advances alone were not enough, so a retried
+  advance that moves the offset kicks too. A kick that left out the entry starting exactly at the new
+  offset left that range parked, and without the kick on insert a quiet table kept a parked range beside
+  the side range of its row that it touched. Without the retry block a retry reached stage C after its
+  row had been forgotten. Each rule was removed once in a scratch copy and the model failed.
 
 What their writer decided:
 

@@ -88,3 +88,22 @@ check_floorplan_bad:
 	  --placed tests/cases/floorplan_bad/placed.def --settings tests/cases/floorplan_bad/setup.tcl \
 	  --pins $(BLOCK)/pin_order.tcl --lefs $(LEF_FILES) > $(BUILD_DIR)/check_floorplan_bad.txt
 	@grep -c '^FAIL' $(BUILD_DIR)/check_floorplan_bad.txt | sed 's/$$/ faults found in the bad floorplan/'
+
+# PIN ORDER AGAINST RELEASE 1.0
+# Slice assembly keeps the 1.0 pins, so each pin must stand where the committed 1.0 table puts it,
+# unless the integration note lists it as moved along its edge.
+PIN_TABLE   := $(BLOCK)/pins_1v0.txt
+MOVED_PINS  := doc/integration/moved_pins.rst
+PINS_INPUT  ?= $(FINAL_DEF)
+
+.PHONY: check-pins check-pins-bad
+check-pins: $(PINS_INPUT)
+	python3 scripts/pin_order.py --def $(PINS_INPUT) --table $(PIN_TABLE) --moved $(MOVED_PINS)
+
+# Two south-edge bits that trade places and are not listed must fail the check.
+check-pins-bad: $(PINS_INPUT)
+	@mkdir -p $(BUILD_DIR)
+	@sed -f tests/cases/views/pins_bad.sed $(PINS_INPUT) > $(BUILD_DIR)/pins_bad.def
+	@! python3 scripts/pin_order.py --def $(BUILD_DIR)/pins_bad.def --table $(PIN_TABLE) --moved $(MOVED_PINS) \
+	  > $(BUILD_DIR)/pins_bad.txt
+	@grep '^FAIL' $(BUILD_DIR)/pins_bad.txt | paste -s -d ';' - | sed 's/^/pin check misses on the swapped bits: /'

@@ -51,6 +51,7 @@ module rfr_frame
   logic        m_valid;
   walk_frame_t m_frame;
   logic        m_lookup;
+  logic        cmd_hold;
 
   rfr_merge #(.NUM_WALKERS(NUM_WALKERS)) u_merge (
     .clk       (clk),
@@ -62,6 +63,7 @@ module rfr_frame
     .kill      (kill),
     .credit    (credit),
     .init_busy (init_busy),
+    .hold      (cmd_hold),
     .m_valid   (m_valid),
     .m_frame   (m_frame),
     .m_lookup  (m_lookup)
@@ -91,6 +93,7 @@ module rfr_frame
     .stab_cmd_ready  (stab_cmd_ready),
     .stab_rsp_valid  (stab_rsp_valid),
     .stab_rsp        (stab_rsp),
+    .cmd_hold        (cmd_hold),
     .init_busy       (init_busy),
     .init_index      (init_index),
     .side_table_full (side_table_full)

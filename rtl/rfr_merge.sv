@@ -15,6 +15,7 @@ module rfr_merge
   input  kill_t                         kill,
   input  logic                          credit,
   input  logic                          init_busy,
+  input  logic                          hold,      // stream table command waits to issue
 
   output logic                          m_valid,
   output walk_frame_t                   m_frame,
@@ -56,7 +57,7 @@ module rfr_merge
     end
   end
 
-  assign pop = found && credit && !init_busy;
+  assign pop = found && credit && !init_busy && !hold;
 
   always_comb begin
     wq_pop = '0;

@@ -5,8 +5,8 @@ Each row is one run of the flow or of the sign-off that decided something.
 Timing figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
 and at the fast corner (FF) for hold, in ps, from the flow's own reports
 unless the row says sign-off.
-``signoff.csv`` holds the main figures of run r08 (release 1.0) and of run r10 (release 1.1), written by
-``signoff run`` with ``--record``. Area is the standard-cell area in um2 without
+``signoff.csv`` holds the main figures of the release 2.0 run, written by ``signoff run`` with
+``--record``. Those of runs r08 (release 1.0) and r10 (release 1.1) stand in it at commit ba6a63e. Area is the standard-cell area in um2 without
 fill, taps and macros (15,449 um2 of macros come on top).
 
 .. list-table::

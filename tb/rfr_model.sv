@@ -19,18 +19,23 @@ package rfr_model_pkg;
     int      handle;
     longint  start;
     longint  stop;
+    bit      kick;   // parked: to be tried again
   } range_t;
 
   // ONE COPY OF THE STREAM TABLE
   class rfr_table;
-    localparam int SIDE_ENTRIES  = 8;
-    localparam int RETRY_ENTRIES = 2;
+    localparam int SIDE_ENTRIES = 8;
+    localparam int PARK_ENTRIES = 8;
 
-    longint  ack_off [NUM_ROWS];
-    longint  fc_value [NUM_ROWS];
-    range_t  side[$];
-    range_t  retry[$];
-    longint  forgotten;
+    longint    ack_off [NUM_ROWS];
+    longint    fc_value [NUM_ROWS];
+    bit        trim_lost [NUM_ROWS];
+    bit [2:0]  spare [NUM_ROWS];
+    range_t    side[$];
+    range_t    park[$];
+    longint    forgotten;        // ranges that set trim_lost
+    longint    side_table_full;  // the register: forgotten ranges and ranges dropped on a trim_lost row
+    int        peak;             // most ranges waiting at once
 
     function new();
       clear();
@@ -38,53 +43,57 @@ package rfr_model_pkg;
 
     function void clear();
       for (int h = 0; h < NUM_ROWS; h++) begin
-        ack_off[h]  = 0;
-        fc_value[h] = 0;
+        ack_off[h]   = 0;
+        fc_value[h]  = 0;
+        trim_lost[h] = 0;
+        spare[h]     = 0;
       end
       side.delete();
-      retry.delete();
-      forgotten = 0;
+      park.delete();
+      forgotten       = 0;
+      side_table_full = 0;
+      peak            = 0;
     endfunction
 
-    function bit fold(int handle);
+    function logic [127:0] row(int handle);
+      return {spare[handle], trim_lost[handle], 62'(fc_value[handle]), 62'(ack_off[handle])};
+    endfunction
+
+    // Moves A and folds every side range of the row that it reaches. Parked ranges of the row whose start
+    // A reached are kicked.
+    function void move(int handle, longint stop);
       bit moved;
-      bit any;
+      ack_off[handle] = stop;
       moved = 1;
-      any   = 0;
       while (moved) begin
         moved = 0;
         for (int i = 0; i < side.size(); i++) begin
           if (side[i].handle == handle && side[i].start <= ack_off[handle]) begin
-            if (side[i].stop > ack_off[handle]) begin
-              ack_off[handle] = side[i].stop;
-            end
+            if (side[i].stop > ack_off[handle]) ack_off[handle] = side[i].stop;
             side.delete(i);
             moved = 1;
-            any   = 1;
             break;
           end
         end
       end
-      return any;
+      foreach (park[i]) begin
+        if (park[i].handle == handle && park[i].start <= ack_off[handle]) park[i].kick = 1;
+      end
     endfunction
 
-    // Returns 0 when the range found the side table full.
-    function bit place(int handle, longint offset, longint length);
-      longint stop;
+    // Returns 0 when the range finds no range of its row to merge with and no free side entry.
+    function bit place(int handle, longint start, longint stop);
       range_t merged;
       bit     joined;
-      stop = offset + length;
-      if (offset <= ack_off[handle] && ack_off[handle] < stop) begin
-        ack_off[handle] = stop;
-        if (fold(handle)) begin
-          replay();
-        end
+      if (start <= ack_off[handle] && ack_off[handle] < stop) begin
+        move(handle, stop);
         return 1;
       end
-      if (offset <= ack_off[handle]) return 1;
+      if (start <= ack_off[handle] || stop <= start) return 1;
       merged.handle = handle;
-      merged.start  = offset;
+      merged.start  = start;
       merged.stop   = stop;
+      merged.kick   = 0;
       joined        = 0;
       for (int i = side.size() - 1; i >= 0; i--) begin
         if (side[i].handle == handle && side[i].start <= merged.stop && merged.start <= side[i].stop) begin
@@ -96,31 +105,73 @@ package rfr_model_pkg;
       end
       if (!joined && side.size() >= SIDE_ENTRIES) return 0;
       side.push_back(merged);
+      foreach (park[i]) begin
+        if (park[i].handle == handle) park[i].kick = 1;
+      end
       return 1;
     endfunction
 
-    // RETRY BUFFER
-    function void replay();
-      range_t r;
-      int     n;
-      n = retry.size();
-      for (int i = 0; i < n; i++) begin
-        r = retry.pop_front();
-        if (!place(r.handle, r.start, r.stop - r.start)) retry.push_back(r);
+    // PARKING BUFFER
+    // A parked range is tried again while the side table has a free entry or its kick is set, and a
+    // retry that finds no room leaves it in its entry. A kick comes from an advance that reaches the
+    // range's start or from a range of its row kept in the side table.
+    function void retry();
+      bit again;
+      again = 1;
+      while (again) begin
+        again = 0;
+        for (int i = 0; i < park.size(); i++) begin
+          if (park[i].kick || side.size() < SIDE_ENTRIES) begin
+            range_t r;
+            r = park[i];
+            park[i].kick = 0;
+            if (place(r.handle, r.start, r.stop)) begin
+              for (int k = 0; k < park.size(); k++) begin
+                if (park[k].handle == r.handle && park[k].start == r.start && park[k].stop == r.stop) begin
+                  park.delete(k);
+                  break;
+                end
+              end
+              again = 1;
+              break;
+            end
+          end
+        end
       end
+    endfunction
+
+    // Sets trim_lost and drops every range the row holds.
+    function void forget(int handle);
+      trim_lost[handle] = 1;
+      for (int i = side.size() - 1; i >= 0; i--) begin
+        if (side[i].handle == handle) side.delete(i);
+      end
+      for (int i = park.size() - 1; i >= 0; i--) begin
+        if (park[i].handle == handle) park.delete(i);
+      end
+      forgotten++;
+      side_table_full++;
     endfunction
 
     function void advance(int handle, longint offset, longint length);
       range_t r;
-      if (place(handle, offset, length)) return;
-      if (retry.size() < RETRY_ENTRIES) begin
-        r.handle = handle;
-        r.start  = offset;
-        r.stop   = offset + length;
-        retry.push_back(r);
-      end else begin
-        forgotten++;
+      if (trim_lost[handle] && offset > ack_off[handle] && length > 0) begin
+        side_table_full++;
+        return;
       end
+      if (!place(handle, offset, offset + length)) begin
+        if (park.size() < PARK_ENTRIES) begin
+          r.handle = handle;
+          r.start  = offset;
+          r.stop   = offset + length;
+          r.kick   = 0;
+          park.push_back(r);
+        end else begin
+          forget(handle);
+        end
+      end
+      retry();
+      if (side.size() + park.size() > peak) peak = side.size() + park.size();
     endfunction
 
     function void record(int handle, longint value);
@@ -130,19 +181,33 @@ package rfr_model_pkg;
     endfunction
 
     function void open(int handle);
-      ack_off[handle]  = 0;
-      fc_value[handle] = 0;
+      ack_off[handle]   = 0;
+      fc_value[handle]  = 0;
+      trim_lost[handle] = 0;
+      spare[handle]     = 0;
       for (int i = side.size() - 1; i >= 0; i--) begin
         if (side[i].handle == handle) side.delete(i);
       end
-      for (int i = retry.size() - 1; i >= 0; i--) begin
-        if (retry[i].handle == handle) retry.delete(i);
+      for (int i = park.size() - 1; i >= 0; i--) begin
+        if (park[i].handle == handle) park.delete(i);
       end
+      retry();
     endfunction
 
-    function void write(int handle, longint ack, longint fc);
-      ack_off[handle]  = ack;
-      fc_value[handle] = fc;
+    // Only an open clears trim_lost, so a write keeps it. The side table and the parking buffer are not
+    // touched.
+    function void write(int handle, logic [127:0] value);
+      ack_off[handle]  = longint'(value[61:0]);
+      fc_value[handle] = longint'(value[123:62]);
+      spare[handle]    = value[127:125];
+    endfunction
+
+    function int waiting(int handle);
+      int n;
+      n = 0;
+      foreach (side[i]) n += int'(side[i].handle == handle);
+      foreach (park[i]) n += int'(park[i].handle == handle);
+      return n;
     endfunction
   endclass
 
@@ -525,9 +590,9 @@ package rfr_model_pkg;
       end
     endfunction
 
-    function void write(int handle, longint ack, longint fc);
-      low.write(handle, ack, fc);
-      high.write(handle, ack, fc);
+    function void write(int handle, logic [127:0] value);
+      low.write(handle, value);
+      high.write(handle, value);
     endfunction
 
     // Settles every pending effect at once.

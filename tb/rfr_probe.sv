@@ -436,6 +436,80 @@ module rfr_probe;
     open_last = violane_rfr_tb.open_case_on;
   end
 
+  // STAB_CMD WAIT
+  // Core cycles from the stream table taking a command to its response, bounded by 8 in release 1.1
+  // whatever the traffic. A core reset abandons the command.
+  localparam int STAB_CORE_BOUND = 8;
+
+  wire stab_cmd_valid = violane_rfr_tb.dut.stab_cmd_valid;
+  wire stab_cmd_ready = violane_rfr_tb.dut.stab_cmd_ready;
+  wire stab_rsp_valid = violane_rfr_tb.dut.stab_rsp_valid;
+  wire lookup_valid   = violane_rfr_tb.dut.u_frame.u_stab.lookup_valid;
+  wire stab_rst_n     = violane_rfr_tb.dut.u_frame.u_stab.rst_n;
+
+  longint stab_taken     = -1;
+  longint stab_core_max  = 0;
+  longint stab_core_seen = 0;
+  longint lookup_window  = 0;  // cycles of the stab_cmd_bound case
+  longint lookup_cycles  = 0;  // of them with a lookup
+  longint lookup_run     = 0;
+  longint lookup_run_max = 0;
+  bit     lookup_last    = 1'b0;
+
+  // The core reset of core_reset_store is meant to find its command in the stream table.
+  bit reset_last = 1'b1;
+
+  always @(posedge clk) begin
+    if (reset_last && stab_rst_n !== 1'b1 && violane_rfr_tb.reset_case_on) begin
+      if (stab_taken >= 0) begin
+        $display("PROBE core_reset_store: the core reset reached the stream table with a command waiting");
+      end else begin
+        $display("BENCH FAIL probe: the core reset of core_reset_store found no command in the stream table");
+        violane_rfr_tb.errors++;
+      end
+    end
+    reset_last = stab_rst_n === 1'b1;
+    if (stab_rst_n !== 1'b1) begin
+      stab_taken = -1;
+    end else begin
+      if (stab_rsp_valid === 1'b1 && stab_taken >= 0) begin
+        automatic longint waited = violane_rfr_tb.cycle - stab_taken;
+        stab_core_seen++;
+        if (waited > stab_core_max) begin
+          stab_core_max = waited;
+          $display("PROBE stab_cmd_core_wait_max %0d at cycle %0d, command %0d", waited, violane_rfr_tb.cycle, stab_core_seen);
+        end
+        if (waited > STAB_CORE_BOUND) begin
+          $display("BENCH FAIL probe cycle %0d: STAB_CMD answered %0d core cycles after the stream table took it, bound %0d",
+                   violane_rfr_tb.cycle, waited, STAB_CORE_BOUND);
+          violane_rfr_tb.errors++;
+        end
+        stab_taken = -1;
+      end
+      if (stab_cmd_valid === 1'b1 && stab_cmd_ready === 1'b1) stab_taken = violane_rfr_tb.cycle;
+    end
+
+    if (violane_rfr_tb.lookup_case_on) begin
+      lookup_window++;
+      if (lookup_valid === 1'b1) begin
+        lookup_cycles++;
+        lookup_run++;
+        if (lookup_run > lookup_run_max) lookup_run_max = lookup_run;
+      end else begin
+        lookup_run = 0;
+      end
+    end
+    if (lookup_last && !violane_rfr_tb.lookup_case_on) begin
+      $display("PROBE stab_cmd_bound: lookups in %0d of %0d cycles, longest run %0d cycles", lookup_cycles,
+               lookup_window, lookup_run_max);
+      if (lookup_window < 1000 || lookup_cycles * 10 < lookup_window * 9) begin
+        $display("BENCH FAIL probe: the lookups of stab_cmd_bound did not fill nine cycles in ten");
+        violane_rfr_tb.errors++;
+      end
+    end
+    lookup_last = violane_rfr_tb.lookup_case_on;
+  end
+
   final begin
     if (open_entries != '0 && open_entries != '1) begin
       $display("BENCH FAIL probe: the opens of open_after_retire dropped advances only from queue entries %b", open_entries);

@@ -1,4 +1,4 @@
-include = ["signoff/violane_rfr.limits.toml", "signoff/violane_rfr.power.toml"]
+include = ["signoff/violane_rfr_1ghz.limits.toml", "signoff/violane_rfr.power.toml"]
 design = "design.json"
 
 [files]
@@ -77,10 +77,20 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [power]
 mode = "func"
 
+# GOALS
+[[goal]]
+figure = "bench_forgotten_ranges"   # acknowledged ranges not kept, reordering workload with more rows holding gaps than side entries
+max = 0.0
+
+[[goal]]
+figure = "bench_stab_cmd_wait_max"  # most wait states of a STAB_CMD access, lookups in every cycle meanwhile
+max = 6.0
+
 # MUTANTS
 # Two drawn mutants survive, both proved equivalent. The configuration has no key
-# for a single mutant, so their reasons stand here.
-# - rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: proved equivalent by
+# for a single mutant, so their reasons stand here. Their proofs keep the numbers that
+# the draw gave them on the 900 MHz sources (29 and 107), where they are now 31 and 108.
+# - survivor 31, rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: proved equivalent by
 #   k-induction (make proof-mutant29, model/walker_mutant29.sv). The original and the mutant run
 #   side by side from one reset with equal power-up contents, and every output is equal in every
 #   cycle. The proof assumes of the crossbar only that a grant comes with request_valid, that a
@@ -88,7 +98,7 @@ mode = "func"
 #   return_valid. Hop latency, kills, takes, pops and data are left free. A hop is asked for only
 #   with the tail entry free, so the tail loaded on a retry stays invalid until a push reloads it.
 #   make proof-mutant29-bad shows the same proof failing on a walker that loads the tail on retries.
-# - rtl/rfr_pmap.sv:85, acc_write stuck at 0 in read_macro: proved equivalent by k-induction
+# - survivor 108, rtl/rfr_pmap.sv:85, acc_write stuck at 0 in read_macro: proved equivalent by k-induction
 #   (make proof-mutant107, model/pmap_mutant107.sv). The event pipeline with the original and with
 #   the mutant packet map run side by side from one reset on the same free inputs, and every
 #   output is equal in every cycle, job_entry whenever job_valid is up. The select is loaded alike
