@@ -81,14 +81,25 @@ check-vt: $(VT_INPUT)
 # The project's own checks run even when the command fails, so that one run
 # lists every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_SCRIPTS ?= xcheck check-floorplan check-pins check-pins-bad check-vt scan-shift measure handoff handoff-check
+# An own check that fails is open, not failed, when signoff/pending lists it under its target's
+# name (a key without a colon), and a listed check that passes is a miss, as for the command's rows.
+SIGNOFF_SCRIPTS ?= xcheck check-floorplan check-pins check-pins-bad check-vt scan-shift \
+                   measure-util measure-vt measure-clock measure-hop measure-thru handoff handoff-check
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
+PENDING := signoff/pending
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	rm -f $(BUILD)/signoff.misses
+	rm -f $(BUILD)/signoff.misses $(BUILD)/signoff.open
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off command" >> $(BUILD)/signoff.misses
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || echo $$check >> $(BUILD)/signoff.misses; done
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  listed=$$(grep -c "^$$check " $(PENDING) || true); \
+	  if $(MAKE) $$check; then \
+	    test $$listed -eq 0 || echo "$$check passes but is listed in $(PENDING)" >> $(BUILD)/signoff.misses; \
+	  elif test $$listed -gt 0; then echo $$check >> $(BUILD)/signoff.open; \
+	  else echo $$check >> $(BUILD)/signoff.misses; fi; \
+	done
+	test ! -s $(BUILD)/signoff.open || { echo "open, listed in $(PENDING):"; cat $(BUILD)/signoff.open; }
 	test ! -s $(BUILD)/signoff.misses || { echo "failed:"; cat $(BUILD)/signoff.misses; exit 1; }
 
 # CI

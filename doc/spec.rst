@@ -234,10 +234,16 @@ Stream table:
 Clocks and resets
 -----------------
 
-``clk`` (1000 ps) has its root at the west edge and reaches about 17,000 flops and all 22 macros.
+``clk`` (1000 ps) has its root at the west edge and reaches about 21,600 flops and all 22 macros.
 ``pclk`` (10 ns) clocks a few hundred flops of ``rfr_csr`` at the west edge. The two are asynchronous,
 and every crossing goes through ``rfr_sync`` in a request and acknowledge handshake with held data.
 Clock gates are ``rfr_clock_gate`` cells with ``scan_en`` on their test pin.
+
+No clock offset is scripted, so the tree aims at one latency for every ``clk`` register and macro.
+Its aim is a residual spread of 30 ps at SS, counted as the latest less the earliest arrival over
+every ``clk`` clock pin. A hop segment can lose the whole spread once (a late launch and an early
+capture), and the segment estimates of section The list hop leave the tightest segment about 270 ps
+of its 924 ps for wire detours, repair and skew together, of which the spread takes about a tenth.
 
 Each reset is synchronized in its own domain by two flops and a distribution register (four copies in
 the core, one on APB), and the logic resets synchronously. Assertion and release each take three edges
@@ -256,7 +262,7 @@ Test and scan
 -------------
 
 The design uses full scan with 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, so no chain
-mixes clocks. About 17,000 core flops give chains of about 1,130, or about 11.3 us a load at the 100 MHz
+mixes clocks. About 21,600 core flops give chains of about 1,440, or about 14.4 us a load at the 100 MHz
 shift clock. Flops are swapped to scan flops after the floorplan and stitched by location after a first
 placement. In test mode a reset pin asserts reset past its synchronizer, which is built as
 an AND with the synchronized value, not a mux, because a mux was synthesized with a consensus term
