@@ -8,11 +8,16 @@ It has signal pins on all four edges, routes its signals on M1 to M7 and carries
 M9. Its behaviour at the ports is given in the Violane-RFR interface note and its floorplan in the
 Violane-RFR specification.
 
-Every figure in this note comes from the routed database and the sign-off run of run |run|. Until
-the release 2.0 run regenerates them, the tables are those of release 1.0 at 900 MHz, which has the
-same pins and outline. The tables are generated from the database, so they follow a later run by the
-one command in section Regenerating. Figures that rest on the typical-only view of the SRAM macros are
-marked as estimates.
+Every figure in this note comes from the routed database and the sign-off run of run |run|. The tables
+are generated from the database, so they follow a later run by the one command in section Regenerating.
+Figures that rest on the typical-only view of the SRAM macros are marked as estimates.
+
+Release 2.0 runs ``clk`` at 1 GHz where releases 1.0 and 1.1 ran it at 900 MHz. For slice assembly
+nothing else changes: the outline, the macros and their orientation, every pin with its layer, edge and
+place, the power grid and its feed points, and the port budgets are those of release 1.0. ``make
+check-pins`` compares the pins of the routed layout with the committed 1.0 pin table, and section
+Moved pins lists any pin that was allowed to move. The hand-off views are those of 2.0, and the top
+must time them at the new period.
 
 Pin order
 ---------

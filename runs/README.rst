@@ -122,3 +122,24 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 16,271
      - r10_stream_table_eco.rst
+   * - r11
+     - 9a57a6d
+     - r10's 1.1 routed database timed at 1000 ps, before any change
+     - -91.9
+     - -18,775
+     - +10.9
+     - 0
+     - 0
+     - 16,271
+     - r11_1ghz_plan.rst
+   * - r12
+     - a94f4a4, 9a57a6d
+     - release 2.0 routed at 1000 ps from synthesis, whole sign-off: ir failed (VDD 2.0003%), fixed by
+       the ECO stage's move of stacked macro clock buffers
+     - +1.4 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 15,626
+     - r12_1ghz_layout.rst

@@ -19,14 +19,20 @@ report_tns -max >> $out/summary.txt
 report_worst_slack -min >> $out/summary.txt
 report_tns -min >> $out/summary.txt
 
-# VIOLATING ENDPOINTS
-report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+# ENDPOINTS BELOW THE SLACK BOUND
+# TIME_SLACK_MAX (ps, 0 by default) lists the endpoints that violate, or with a positive bound also
+# those that pass with less margin, so that a closed layout still shows its classes.
+set bound 0
+if {[info exists ::env(TIME_SLACK_MAX)]} {
+  set bound $::env(TIME_SLACK_MAX)
+}
+report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound \
   -format end > $out/setup_endpoints.txt
-report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound \
   -format end > $out/hold_endpoints.txt
-report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound \
   -format summary > $out/setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound \
   -format summary > $out/hold_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
   > $out/setup_worst.txt

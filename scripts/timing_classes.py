@@ -76,7 +76,7 @@ def main():
                 sys.exit(f"unparsed line: {line.rstrip()}")
             start, end, slack = match.group(1), match.group(2), float(match.group(3))
             label = classify(start, end)
-            entry = classes.setdefault(label, [0, 0.0, 0.0])
+            entry = classes.setdefault(label, [0, float("inf"), 0.0])
             entry[0] += 1
             entry[1] = min(entry[1], slack)
             entry[2] += min(slack, 0.0)
@@ -84,7 +84,7 @@ def main():
     print(f"{'class':42s} {'count':>6s} {'WNS (ps)':>9s} {'TNS (ps)':>10s}")
     for label, (count, worst, total) in sorted(classes.items(), key=lambda item: item[1][1]):
         print(f"{label:42s} {count:6d} {worst:9.1f} {total:10.1f}")
-    print(f"{'all':42s} {parsed:6d} {min((c[1] for c in classes.values()), default=0.0):9.1f} "
+    print(f"{'all':42s} {parsed:6d} {min((c[1] for c in classes.values()), default=float('nan')):9.1f} "
           f"{sum(c[2] for c in classes.values()):10.1f}")
 
 

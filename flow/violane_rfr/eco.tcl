@@ -8,6 +8,44 @@ read_extracted eco_before
 set before [cell_snapshot]
 global_route -start_incremental
 
+# MACRO CLOCK BUFFERS
+# The clock plan puts each macro's buffer beside the leaf buffer nearest its clock pin, so the two
+# macros of a pair, which face one channel, can get theirs at the same place. Two BUFx8 there with
+# the leaf's own buffer at one row end drew enough current at 1 GHz to reach the 2% drop limit on
+# VDD in a packet-map channel. A buffer that stands within 2 um of an earlier one is moved 8 rows
+# towards its own macro's clock pin, which changes its wire by about 2 um.
+set block [ord::get_db_block]
+set row_step [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set names {}
+foreach inst [find_insts macro_clock_buffer_*] {
+  lappend names [$inst getName]
+}
+set kept {}
+foreach name [lsort -dictionary $names] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set crowded 0
+  foreach place $kept {
+    lassign $place kx ky
+    if {abs($x - $kx) + abs($y - $ky) <= [um 2.0]} {
+      set crowded 1
+    }
+  }
+  if {$crowded} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set pin [$iterm getBBox]
+      }
+    }
+    set toward [expr {([$pin yMin] + [$pin yMax]) / 2 >= $y ? 1 : -1}]
+    set y [expr {$y + $toward * $row_step}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "eco: %s moved %.2f um towards its macro pin" $name [to_um $row_step]]
+  }
+  lappend kept [list $x $y]
+}
+
 # SLEW, CAPACITANCE AND HOLD
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
