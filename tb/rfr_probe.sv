@@ -510,6 +510,22 @@ module rfr_probe;
     lookup_last = violane_rfr_tb.lookup_case_on;
   end
 
+  // RECLAIM REQUESTS
+  // A reclaim request must serve a job that asks for one. The sign-off bench sees a request for
+  // another job only through its later effects, which its 1 GHz runs do not reach.
+  wire       job_rst_n = violane_rfr_tb.dut.u_ctrl.u_reclaim.rst_n;
+  wire       job_issue = violane_rfr_tb.dut.u_ctrl.u_reclaim.issue;
+  wire [2:0] job_pick  = violane_rfr_tb.dut.u_ctrl.u_reclaim.pick;
+  wire [7:0] job_want  = violane_rfr_tb.dut.u_ctrl.u_reclaim.want;
+
+  always @(posedge clk) begin
+    if (job_rst_n === 1'b1 && job_issue === 1'b1 && job_want[job_pick] !== 1'b1) begin
+      $display("BENCH FAIL probe cycle %0d: reclaim request for job %0d, which asks for none (wanting %b)",
+               violane_rfr_tb.cycle, job_pick, job_want);
+      violane_rfr_tb.errors++;
+    end
+  end
+
   final begin
     if (open_entries != '0 && open_entries != '1) begin
       $display("BENCH FAIL probe: the opens of open_after_retire dropped advances only from queue entries %b", open_entries);
