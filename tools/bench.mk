@@ -84,3 +84,28 @@ bench-mutant-%: tests/cases/mutants/%.patch $(BENCH_SOURCES)
 	  $(BENCH_DIR)/mutant-$*/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/mutant-$*/run.log 2>&1; \
 	  if grep -v '^- ' $(BENCH_DIR)/mutant-$*/run.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "$*: the run passed"; exit 1; fi; \
 	  grep -F "$$message" $(BENCH_DIR)/mutant-$*/run.log || { echo "$*: the run failed without the expected message"; exit 1; }
+
+# MUTANTS CAUGHT BY THE PROBE
+# A mutant that the sign-off bench lets through, caught by a check of the probe. Each patch of
+# tests/cases/probe is applied to a copy of the RTL, built with the probe, and its run must fail
+# with the message of its 'Fails with:' line.
+PROBE_MUTANTS := $(basename $(notdir $(wildcard tests/cases/probe/*.patch)))
+
+.PHONY: bench-probe-mutants
+bench-probe-mutants: $(addprefix bench-probe-mutant-,$(PROBE_MUTANTS))
+
+bench-probe-mutant-%: tests/cases/probe/%.patch $(BENCH_SOURCES) $(BENCH_PROBE)
+	rm -rf $(BENCH_DIR)/probe-$*
+	mkdir -p $(BENCH_DIR)/probe-$*
+	cp -r rtl $(BENCH_DIR)/probe-$*/
+	patch -s -p1 -d $(BENCH_DIR)/probe-$* < $<
+	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module violane_rfr_tb -Mdir $(BENCH_DIR)/probe-$*/obj -o bench \
+	  $(BENCH_MODELS) $(addprefix $(BENCH_DIR)/probe-$*/,$(BENCH_RTL)) $(BENCH_TB) $(BENCH_PROBE) \
+	  > $(BENCH_DIR)/probe-$*/build.log 2>&1
+	args=$$(sed -n 's/^Run: [a-z]* (\(.*\))$$/\1/p' $<); \
+	  message=$$(sed -n 's/^Fails with: //p' $<); \
+	  test -n "$$args" && test -n "$$message" || { echo "$< has no Run or Fails with line"; exit 1; }; \
+	  $(BENCH_DIR)/probe-$*/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/probe-$*/run.log 2>&1; \
+	  if grep -v '^- ' $(BENCH_DIR)/probe-$*/run.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "$*: the run passed"; exit 1; fi; \
+	  grep -F -m 3 "$$message" $(BENCH_DIR)/probe-$*/run.log || { echo "$*: the run failed without the expected message"; exit 1; }
