@@ -289,3 +289,8 @@ hop segments (only edge 1 to 2 is negative, at about -35 ps), the through bus (+
 segment), the port budgets (352 ps inside the block for send and requeue), the IR drop (about 1.5%) and
 the clock crossings at 1 GHz, and found the locked limits and the locked testbench consistent with the
 plan.
+
+Run r12 met 1.000 ns with no pin move, no clock offset and no RTL change, so G1, G4 and G5 were not
+invoked, and their checks ran on the release layout. The review's IR estimate held for the rails
+but missed a local cluster: three BUFx8 clock buffers at one row end of a packet-map channel gave
+2.0003% on VDD, which the ECO stage brings to 1.67% (run r12).

@@ -208,9 +208,9 @@ Regenerating
 ------------
 
 The tables of this note are written by one command from a routed build folder and a sign-off run
-folder, here for a run named r08::
+folder, here for a run named r13::
 
-    make integration-tables BUILD_DIR=build/violane_rfr SIGNOFF_RUN=build/signoff/violane_rfr INTEGRATION_RUN=r08
+    make integration-tables BUILD_DIR=build/violane_rfr SIGNOFF_RUN=build/signoff/violane_rfr_1ghz INTEGRATION_RUN=r13
 
 It builds the hand-off views, reruns the clock, hop and through-bus measurements and the view check,
 and writes the run's name into every table. A measurement or check that misses still gives its table,

@@ -143,3 +143,14 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,626
      - r12_1ghz_layout.rst
+   * - r13
+     - bcfd1aa
+     - release 2.0, clean-checkout ``make signoff``: SIGNOFF PASS, own checks pass but the starting
+       utilization (open)
+     - +1.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 15,626
+     - r13_1ghz_release.rst
