@@ -158,3 +158,15 @@ on its sign-off extraction, r13 from sign-off).
    * - Clock spread at SS (own measurement)
      - 37.7
      - 34.2
+
+Release run
+-----------
+
+``signoff run signoff/violane_rfr_1ghz.toml --release`` on the same clean checkout, after run r13
+had written ``runs/signoff.csv``, took 49 minutes and gave::
+
+    PASS  record       41 of 41 items passed, 0 s
+    SIGNOFF PASS violane_rfr_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars found nothing open. The project's own open row (``measure-util``) is not a check of
+the command, so it stays open in the Makefile's count only.
