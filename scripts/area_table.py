@@ -366,6 +366,26 @@ def main():
         key = common[0] if common else "-"
         by_enable[(unit_of(group), key)].append((group, enabled))
         listed.append((enabled, group, behind, key))
+    per_unit = collections.defaultdict(lambda: [0, 0, 0, 0, 0, 0])
+    for group, members in groups.items():
+        entry = per_unit[unit_of(group)]
+        enabled = sum(1 for m in members if "$_DFFE" in m or "$_SDFFE" in m or "$_SDFFCE" in m)
+        behind = sum(1 for m in members if gated(m))
+        entry[0] += len(members)
+        entry[1] += enabled
+        entry[2] += behind
+        if enabled >= 16:
+            entry[3] += 1
+            entry[4] += enabled
+        if enabled and behind:
+            entry[5] += min(enabled, behind)
+    rows = []
+    for name, entry in sorted(per_unit.items(), key=lambda item: -item[1][0]):
+        rows.append([name, f"{entry[0]:,}", f"{entry[1]:,}", f"{entry[2]:,}", f"{entry[5]:,}", entry[3], f"{entry[4]:,}"])
+    print("Register bits by unit: all, loaded on an enable through a hold multiplexer, behind a clock gate, both, "
+          "and the groups (one RTL register or array row) of 16 or more enable-loaded bits:")
+    print()
+    print(table(["Unit", "Bits", "On an enable", "Behind a gate", "Both", "Groups of 16+", "Their bits"], rows))
     print(f"Registers: {sum(len(m) for m in groups.values()):,} bits in {len(groups):,} groups; "
           f"{enabled_bits:,} bits load on an enable through a hold multiplexer; "
           f"{gated_bits:,} bits sit behind a clock gate.")
