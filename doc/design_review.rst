@@ -294,3 +294,62 @@ Run r12 met 1.000 ns with no pin move, no clock offset and no RTL change, so G1,
 invoked, and their checks ran on the release layout. The review's IR estimate held for the rails
 but missed a local cluster: three BUFx8 clock buffers at one row end of a packet-map channel gave
 2.0003% on VDD, which the ECO stage brings to 1.67% (run r12).
+
+Release 2.1 plan: area recovery at 1 GHz
+----------------------------------------
+
+Release 2.1 was planned as release 2.0's function at 1.000 ns in fewer or smaller cells, so that the
+netlist starts within the outline's rule (52% +-1 with taps, 52.5% as at release 1.0's freeze). The
+plan was reviewed against the requirements before the work began; its five faults and their fixes are
+below. The work tried one lever, clock gates inferred by synthesis, in four layouts (run r15); none
+met 1.000 ns, so release 2.0's design stands on main and no RTL was changed. The team's own review of
+RTL changes has no rows, since there were none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - A fallback to 2.0 that reverts only the RTL leaves measure-util failing and unlisted and a
+       changed ``runs/signoff.csv``, so main fails its own sign-off.
+     - serious
+     - The fallback keeps the sources, ``signoff/pending`` and ``runs/signoff.csv`` exactly as at commit
+       9dfa2c4; only run records, the table of runs, documents and two measurement scripts that no
+       build step runs are added.
+     - run r16: a clean-checkout ``make signoff`` of main after the fallback
+   * - H2
+     - A plain ``make signoff`` of 2.1 against 2.0's ``runs/signoff.csv`` fails the record check,
+       since routed cell area moves by more than 2%.
+     - serious
+     - A 2.1 layout renews the record with ``SIGNOFF_FLAGS=--record`` on a clean checkout and is
+       released by ``--release`` on the commit that holds its CSV.
+     - not exercised: no 2.1 layout reached sign-off (run r15); run r16's record check compares 2.0
+       with its own CSV
+   * - H3
+     - The two utilization checks hold different tolerances (1.5 points in the CI floorplan check, 1
+       in ``make measure-util``), and only the looser runs in CI, so a regression to 53.4% lands unseen.
+     - moderate
+     - One rule in both checks, the starting figure printed in every CI log, and a bad case at 53.2%,
+       from the landing that brings the start within the rule.
+     - open: written and seen to fail on the 53.2% case and on 2.0's 53.1% on the branch
+       ``clock-gating-trial`` (run r15); on main it would fail release 2.0, whose 53.1% stands open
+       and listed, so main keeps the 1.5-point CI check
+   * - H4
+     - Merging a register copy that the specification keeps for timing (the requeue port's ack copy,
+       reset and kick copies) moves its compare across the core and fails ``rq_valid`` or the stream
+       table's read-modify-write.
+     - serious
+     - No such copy is merged; the timing class table is read at placement before and after any merge.
+     - not exercised: the attempts merged no register (synthesis keeps every register by name)
+   * - H5
+     - Planted faults, probe patches and mutant proofs are keyed to RTL text in the units that the
+       levers touch, and break silently in CI.
+     - moderate
+     - A landing that touches those units rebases its patches and proof patterns in the same commit and
+       runs the faults check, ``make bench-probe-mutants`` and the proofs with their -bad twins.
+     - not exercised: no RTL changed; run r16's faults and mutants checks ran on the unchanged text

@@ -311,6 +311,25 @@ and fixed at RTL freeze.
      - 270.27 x 207.90 um
      - (13,988 + 15,449) / 0.524 at 1.3:1, on the placement grid
 
+Release 2.0 (release 1.1's function at 1.000 ns) starts at 53.1% with taps in this outline (52.5%
+without its 331 um2 of taps), against the rule of 52% +-1 with taps and release 1.0's 52.5% at
+freeze; one point is 562 um2 of cells. Where the area goes (run r14, on 2.0's floorplan netlist of
+14,382 um2): registers 55.0% (7,910 um2 as scan flops), read multiplexers 14.6%, other logic 14.2%,
+hold multiplexers of enable-loaded registers 7.6% (1,096 um2 on 10,679 bits), register output
+inverters 4.2% (the kit's flip-flops have QN only), taps 2.3%; by unit the stream table 25.8%, the
+banks 15.8%, the packet map 9.2%, the walkers 8.8% and the crossbar 7.6%.
+
+The plan for release 2.1 took the largest lever that keeps every register's cycle behaviour: sets of
+registers that share an enable load through a clock gate instead of a multiplexer on every bit (500 to
+620 um2 less at synthesis for 400 to 950 gates). Its cost is in timing: a gate's clock pin sits
+upstream of its registers, so port paths into gate enables lose the gate's depth, and the tree's mean
+arrival, from which port budgets count, moves later. In four layouts (run r15) the area aim was met at
+floorplan (52.0% to 52.2%) but setup missed by 67 to 128 ps at routing, on the port inputs into the send
+skid and requeue port gates and on the stream table's read-modify-write, which close by a few ps in
+release 2.0. The other levers of the plan (register copies beyond those kept for timing, the wide read
+multiplexers' structure under one-hot or registered selects) need RTL changes with a design review and
+were not tried. The starting utilization therefore stays open at 53.1%.
+
 Placement:
 
 * Four bank pairs run along the north edge and four along the south. In each pair the left macro is

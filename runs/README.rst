@@ -154,3 +154,25 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,626
      - r13_1ghz_release.rst
+   * - r14
+     - 9dfa2c4
+     - release 2.0's floorplan netlist measured by unit and kind (area table, register groups, power by
+       part, ten worst setup endpoints)
+     -
+     -
+     -
+     -
+     -
+     - 14,051 at floorplan
+     - r14_area_table.rst
+   * - r15
+     - 5490257, 5b78f2f
+     - four layouts with clock gates inferred by synthesis, routed; best of the four (sets of 8 bits
+       and more, none behind an RTL gate) shown; none met 1000 ps, so none went to sign-off
+     - -67.2
+     - -1,557
+     - +8.7
+     - -
+     - 0
+     - 15,358
+     - r15_clock_gating.rst
