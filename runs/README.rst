@@ -176,3 +176,14 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,358
      - r15_clock_gating.rst
+   * - r16
+     - 4eca16e
+     - clean-checkout ``make signoff`` of main after the fallback to release 2.0's design: SIGNOFF PASS,
+       record 41 of 41, own checks pass but the starting utilization (open)
+     - +1.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 15,626
+     - r16_fallback_signoff.rst
