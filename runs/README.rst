@@ -166,7 +166,7 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 14,051 at floorplan
      - r14_area_table.rst
    * - r15
-     - 5490257, 5b78f2f
+     - 5490257, 5b78f2f, 6a4b98e
      - four layouts with clock gates inferred by synthesis, routed; best of the four (sets of 8 bits
        and more, none behind an RTL gate) shown; none met 1000 ps, so none went to sign-off
      - -67.2

@@ -5,7 +5,8 @@ Run r15 holds four attempts to bring release 2.0's starting utilization (53.1% w
 down to release 1.0's 52.5% without a change of function, each taken from synthesis through routing
 with release 2.0's floorplan, pins, power grid, clock plan and settings. None closed timing at
 1.000 ns, so none went to sign-off and release 2.0's design stands (run r16). The attempts' sources
-stand on the branch ``clock-gating-trial`` (commits 5490257 and 5b78f2f), not on main.
+stand on the branch ``clock-gating-trial`` (commits 5490257 and 5b78f2f for attempt 2, 6a4b98e for
+attempt 3), not on main.
 
 The lever
 ---------
@@ -164,3 +165,24 @@ the floorplan report as ``make measure-util`` reads it, and printed in every CI 
 53.2%. On attempt 4's floorplan and placement the check passes with the stage's report (52.7%) and
 fails on the bad case (``FAIL starting utilization in the floorplan report: 53.2%``) and on release
 2.0's report (53.1%). The rule is not on main, where release 2.0's 53.1% stands open and listed.
+
+Functional checks on the best attempt
+-------------------------------------
+
+Attempt 3 was built again to GDS from the branch (commit 6a4b98e, the same netlist and layout: routed
+-67.17 ps, final -67.21 ps) and given the checks that the inferred gates could break, all of which
+passed:
+
+* ``make equiv`` (the placed netlist with scan against the RTL): equivalent, with the inferred gates
+  taken as enables.
+* ``make scan-shift``: all 16 chains shift with no mismatch, so every inferred gate's test pin
+  reaches the scan enable.
+* ``signoff run signoff/violane_rfr_1ghz.toml --only rtl,equiv,gatesim,structure,crossings,clocks,electrical,ir``
+  with its own ``--out`` (SIGNOFF PARTIAL, 8 passed): rtl, equiv, gatesim (22 runs on both netlists),
+  structure, crossings, clocks and electrical pass; the rtl check leaves the same 3 of 67,478
+  compare points to random cycles as 2.0. Sign-off's clock skew figure is 40.5 ps (2.0: 28.1 ps).
+  ir passes at VDD 1.45% and VSS 1.27% on 123 mW (release 2.0: 1.67% and 1.30% on 132 mW), so the
+  gates take about 9 mW off the function power.
+
+What stands between this layout and sign-off is setup timing alone, as far as these checks show;
+slack, drc, routing and the rest were not run on it.
