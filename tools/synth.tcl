@@ -26,7 +26,16 @@ foreach library $libraries {
 # CELL CHOICE
 # Flops are limited to those with a scan twin (DFFHQNx*), because scan
 # replaces them after the floorplan. Clock gates come from the RTL alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
+# The kit's inverting gates of under one drive (the xp cells) are the only
+# small forms of most of its complex gates: barred, the read and hold
+# multiplexers came out as AO32, OA331 and OA332 cells. They are used at a
+# drive of 0.5 and up with at most two transistors in series. The weakest
+# (xp33, xp25, xp2) and the half-drive gates with three or four in series
+# stay out, since they are slow on any wire. The delay cells are for hold
+# repair in layout only.
+set_dont_use {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* HB*_ASAP7* *_ASAP7_75t_R}
+set_dont_use {AOI211xp5_ASAP7* AOI221xp5_ASAP7* AOI322xp5_ASAP7* OAI211xp5_ASAP7* OAI221xp5_ASAP7*
+              O2A1O1Ixp5_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* NAND4xp75_ASAP7* NOR4xp75_ASAP7*}
 set_dont_use {SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 unset_dont_use ICGx1_ASAP7_75t_R
 
