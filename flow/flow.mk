@@ -41,7 +41,7 @@ $(BUILD_DIR)/%.inputs: FORCE
 
 $(BUILD_DIR)/floorplan.inputs: $(NETLIST) $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl \
                                $(BLOCK)/floorplan.tcl $(BLOCK)/pins.tcl $(BLOCK)/pin_order.tcl $(BLOCK)/pdn.tcl
-$(BUILD_DIR)/place.inputs:     $(BUILD_DIR)/floorplan.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/place.tcl $(LIB)/scan.tcl
+$(BUILD_DIR)/place.inputs:     $(BUILD_DIR)/floorplan.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/place.tcl $(LIB)/scan.tcl $(BLOCK)/place.tcl
 $(BUILD_DIR)/cts.inputs:       $(BUILD_DIR)/place.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/cts.tcl $(LIB)/scan.tcl $(BLOCK)/clock.tcl
 $(BUILD_DIR)/route.inputs:     $(BUILD_DIR)/cts.odb $(LAYOUT_SDC) $(COMMON_TCL) $(LIB)/route.tcl $(LIB)/eco.tcl
 $(BUILD_DIR)/eco.inputs:       $(BUILD_DIR)/route.odb $(LAYOUT_SDC) $(SHIFT_SDC_FILE) $(COMMON_TCL) $(LIB)/eco.tcl $(BLOCK)/eco.tcl
@@ -78,7 +78,8 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(LIB)/picture.py $(LIB)/layout_options.p
 .PHONY: check_floorplan
 check_floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/place.def \
-	  --settings $(BLOCK)/setup.tcl --pins $(BLOCK)/pin_order.tcl --lefs $(LEF_FILES)
+	  --settings $(BLOCK)/setup.tcl --pins $(BLOCK)/pin_order.tcl --lefs $(LEF_FILES) \
+	  --report $(BUILD_DIR)/reports/floorplan.txt
 
 # The check must fail on a layout that breaks the floorplan, or it proves nothing.
 .PHONY: check_floorplan_bad
@@ -86,8 +87,17 @@ check_floorplan_bad:
 	@mkdir -p $(BUILD_DIR)
 	@! python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad/placed.def \
 	  --placed tests/cases/floorplan_bad/placed.def --settings tests/cases/floorplan_bad/setup.tcl \
-	  --pins $(BLOCK)/pin_order.tcl --lefs $(LEF_FILES) > $(BUILD_DIR)/check_floorplan_bad.txt
+	  --pins $(BLOCK)/pin_order.tcl --lefs $(LEF_FILES) --report tests/cases/floorplan_bad/floorplan.txt \
+	  > $(BUILD_DIR)/check_floorplan_bad.txt
 	@grep -c '^FAIL' $(BUILD_DIR)/check_floorplan_bad.txt | sed 's/$$/ faults found in the bad floorplan/'
+
+# A netlist that starts 1.2 points over the rule in the right outline must fail on that figure alone.
+.PHONY: check_floorplan_util_bad
+check_floorplan_util_bad: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place.def
+	@! python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/place.def \
+	  --settings $(BLOCK)/setup.tcl --pins $(BLOCK)/pin_order.tcl --lefs $(LEF_FILES) \
+	  --report tests/cases/floorplan_bad/floorplan_53v2.txt > $(BUILD_DIR)/check_floorplan_util_bad.txt
+	@grep '^FAIL' $(BUILD_DIR)/check_floorplan_util_bad.txt | paste -s -d ';' - | sed 's/^/floorplan check misses at 53.2%: /'
 
 # PIN ORDER AGAINST RELEASE 1.0
 # Slice assembly keeps the 1.0 pins, so each pin must stand where the committed 1.0 table puts it,

@@ -69,7 +69,11 @@ proc place_macro_registers {} {
 }
 
 # GLOBAL PLACEMENT
+# The block may hold some cells at points of its own while the rest are placed around them.
+source $block_dir/place.tcl
+set anchored [concat [anchor_port_gates] [anchor_pending_table] [anchor_requeue_port]]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+release_held_cells $anchored
 
 # MACRO REGISTERS
 # Address, write data and read data registers go beside the macro pins they serve, in the channel

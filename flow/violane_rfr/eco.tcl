@@ -46,8 +46,11 @@ foreach name [lsort -dictionary $names] {
   lappend kept [list $x $y]
 }
 
-# SLEW, CAPACITANCE AND HOLD
+# SLEW, CAPACITANCE, SETUP AND HOLD
+# Setup is mended here too, on the extracted wires, where the last misses read a few ps worse than
+# on the global routes that the route stage repaired on.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
 # REROUTE
