@@ -38,6 +38,7 @@ measure-bad: measure-inputs
 	@rm -rf $(MEASURE_BAD)
 	@mkdir -p $(MEASURE_BAD)
 	@for case in "util util MEASURE_FLOORPLAN=$(MEASURE_CASES)/floorplan_bad.txt" \
+	             "util util MEASURE_FLOORPLAN=$(MEASURE_CASES)/floorplan_53v2.txt" \
 	             "vt vt MEASURE_DEF=$(MEASURE_CASES)/vt_bad.def" \
 	             "hop hop_slow MEASURE_CORNER=slow SDC_FILE=$(MEASURE_CASES)/tight.sdc" \
 	             "thru thru_fast MEASURE_CORNER=fast SDC_FILE=$(MEASURE_CASES)/tight.sdc" \

@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 1.5  # points, taps included
+UTILIZATION_TOLERANCE = 1.0  # points, taps included: the one rule of the specification, as in make measure-util
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
 CHANNEL_TOLERANCE = 0.5  # um
@@ -210,6 +210,21 @@ def check_outline(report, design, masters, settings):
     report.check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE, "aspect ratio", f"{width / height:.3f}")
 
 
+def check_report(report, path):
+    """The starting figure that the floorplan stage reports, held to the same rule."""
+    text = open(path).read()
+    match = re.search(r"core ([\d.]+) x ([\d.]+) um, cells (\d+) um2, macros (\d+) um2, utilization ([\d.]+)%", text)
+    if match is None:
+        report.check(False, "starting utilization in the floorplan report", f"no figure in {path}")
+        return
+    utilization = float(match.group(5))
+    print(f"starting utilization {utilization:.1f}% ({match.group(3)} um2 of cells with taps, "
+          f"{match.group(4)} um2 of macros, {match.group(1)} x {match.group(2)} um core), "
+          f"rule {UTILIZATION:.0f}% +-{UTILIZATION_TOLERANCE:.0f}")
+    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 "starting utilization in the floorplan report", f"{utilization:.1f}%")
+
+
 def check_keepouts(report, design, masters, settings):
     halo = float(settings.get("macro_halo", 0))
     report.check(halo > 0, "macro halo setting", f"{halo} um")
@@ -407,6 +422,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--report", required=True, help="the floorplan stage's report")
     args = parser.parse_args()
 
     masters = read_lefs(args.lefs)
@@ -416,6 +432,7 @@ def main():
 
     floorplan = read_def(args.floorplan)
     check_outline(report, floorplan, masters, settings)
+    check_report(report, args.report)
     placed = read_def(args.placed)
     check_keepouts(report, placed, masters, settings)
     check_pins(report, placed, order)
