@@ -301,9 +301,11 @@ Release 2.1 plan: area recovery at 1 GHz
 Release 2.1 was planned as release 2.0's function at 1.000 ns in fewer or smaller cells, so that the
 netlist starts within the outline's rule (52% +-1 with taps, 52.5% as at release 1.0's freeze). The
 plan was reviewed against the requirements before the work began; its five faults and their fixes are
-below. The work tried one lever, clock gates inferred by synthesis, in four layouts (run r15); none
-met 1.000 ns, so release 2.0's design stands on main and no RTL was changed. The team's own review of
-RTL changes has no rows, since there were none.
+below. The work tried two levers, neither of which changes the RTL: clock gates inferred by synthesis,
+in four layouts (run r15), and the kit's small inverting gates in synthesis with the port-facing
+cells held during global placement (run r17, best -2.5 ps at the routed repair at 51.3%). None met
+1.000 ns, so release 2.0's design stands on main. The team's own review of RTL changes has no rows,
+since there were none.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +330,8 @@ RTL changes has no rows, since there were none.
      - serious
      - A 2.1 layout renews the record with ``SIGNOFF_FLAGS=--record`` on a clean checkout and is
        released by ``--release`` on the commit that holds its CSV.
-     - not exercised: no 2.1 layout reached sign-off (run r15); run r16's record check compares 2.0
-       with its own CSV
+     - not exercised: no 2.1 layout reached sign-off (runs r15 and r17); run r16's record check
+       compares 2.0 with its own CSV
    * - H3
      - The two utilization checks hold different tolerances (1.5 points in the CI floorplan check, 1
        in ``make measure-util``), and only the looser runs in CI, so a regression to 53.4% lands unseen.
@@ -337,19 +339,22 @@ RTL changes has no rows, since there were none.
      - One rule in both checks, the starting figure printed in every CI log, and a bad case at 53.2%,
        from the landing that brings the start within the rule.
      - open: written and seen to fail on the 53.2% case and on 2.0's 53.1% on the branch
-       ``clock-gating-trial`` (run r15); on main it would fail release 2.0, whose 53.1% stands open
-       and listed, so main keeps the 1.5-point CI check
+       ``clock-gating-trial`` (run r15), and carried to the branch ``area-recovery`` (run r17) with
+       the 51.3% netlist; on main it would fail release 2.0, whose 53.1% stands open and listed, so
+       main keeps the 1.5-point CI check
    * - H4
      - Merging a register copy that the specification keeps for timing (the requeue port's ack copy,
        reset and kick copies) moves its compare across the core and fails ``rq_valid`` or the stream
        table's read-modify-write.
      - serious
      - No such copy is merged; the timing class table is read at placement before and after any merge.
-     - not exercised: the attempts merged no register (synthesis keeps every register by name)
+     - not exercised: the attempts merged no register (synthesis keeps every register by name, in
+       runs r15 and r17)
    * - H5
      - Planted faults, probe patches and mutant proofs are keyed to RTL text in the units that the
        levers touch, and break silently in CI.
      - moderate
      - A landing that touches those units rebases its patches and proof patterns in the same commit and
        runs the faults check, ``make bench-probe-mutants`` and the proofs with their -bad twins.
-     - not exercised: no RTL changed; run r16's faults and mutants checks ran on the unchanged text
+     - not exercised: no RTL changed (runs r15 and r17); run r16's faults and mutants checks ran on
+       the unchanged text

@@ -326,9 +326,18 @@ upstream of its registers, so port paths into gate enables lose the gate's depth
 arrival, from which port budgets count, moves later. In four layouts (run r15) the area aim was met at
 floorplan (52.0% to 52.2%) but setup missed by 67 to 128 ps at routing, on the port inputs into the send
 skid and requeue port gates and on the stream table's read-modify-write, which close by a few ps in
-release 2.0. The other levers of the plan (register copies beyond those kept for timing, the wide read
-multiplexers' structure under one-hot or registered selects) need RTL changes with a design review and
-were not tried. The starting utilization therefore stays open at 53.1%.
+release 2.0. A second lever keeps the tree as it is (run r17): the synthesis cell choice bars every
+cell under one drive, as the platform's flow does, and in this kit those are the only small forms of
+the inverting complex gates, so the read and hold multiplexers came out as AO32 and OA33x cells. With
+the gates of drive 0.5 and up that have at most two transistors in series, the same RTL starts at
+51.3% (1,025 um2 less: read multiplexers 450, output inverters 297, hold multiplexers 153 and other
+logic 120 um2). That netlist met 1.000 ns only after the port-facing cells (the send skid and requeue
+port gates, the send pending table and the requeue port registers) were held near their pins during
+global placement, and then to -2.5 ps at the routed repair by the flow's timing, +7.9 ps by
+sign-off's slack check. The other levers of the
+plan (register copies beyond those kept for timing, the wide read multiplexers' structure under
+one-hot or registered selects) need RTL changes with a design review and were not tried. The starting
+utilization therefore stays open at 53.1% on main.
 
 Placement:
 

@@ -187,3 +187,15 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,626
      - r16_fallback_signoff.rst
+   * - r17
+     - 86f5b5c
+     - synthesis with the kit's gates under one drive (two in series at most; 51.3% at floorplan) and
+       the port-facing cells held during global placement, through the routed repair; best of nine
+       layouts shown (flow timing); sign-off's slack check alone reads +7.9 ps setup, +7.5 ps hold
+     - -2.5
+     - -3.6
+     - +11.9
+     - 0
+     - 0
+     - 15,470
+     - r17_cell_choice.rst
