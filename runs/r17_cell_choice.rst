@@ -224,8 +224,9 @@ Findings:
   short at the tree stage, and the layout routed at -16.0 ps.
 * The best layout (the sources of commit 86f5b5c) ends the routed repair at -2.54 ps on six endpoints,
   ``snd_valid`` into the send skid gates 2 and 1 (-2.54, -1.00 ps), with the requeue port gate at +2.15
-  ps, the stream table read-modify-write at +14.2 ps and 13 endpoints under 15 ps in all (release
-  2.0 had several hundred under 30 ps). Routed cell area 15,801 um2 against release 2.0's 15,956.
+  ps, the stream table read-modify-write at +14.2 ps and 13 endpoints under 15 ps in all, on the
+  flow's extraction (release 2.0, on sign-off's extraction of run r13: +6.2 ps worst, 8 endpoints
+  under 15 ps). Routed cell area 15,801 um2 against release 2.0's 15,956.
 
 What limits it
 --------------
