@@ -25,16 +25,16 @@ violane_rfr_1ghz,bench_walks_per_kcycle_backlogged,981
 violane_rfr_1ghz,bench_walks_per_kcycle_commands,971
 violane_rfr_1ghz,bench_walks_per_kcycle_one_frame,498
 violane_rfr_1ghz,bench_walks_per_kcycle_send_fed,979
-violane_rfr_1ghz,cell_area_um2,15625.9
+violane_rfr_1ghz,cell_area_um2,15469.2
 violane_rfr_1ghz,core_area_um2,56189.1
 violane_rfr_1ghz,die_area_um2,57226.6
 violane_rfr_1ghz,excepted_endpoints,956
 violane_rfr_1ghz,exceptions,14
-violane_rfr_1ghz,hold_slack_ns,0.010137
+violane_rfr_1ghz,hold_slack_ns,0.007508
 violane_rfr_1ghz,max_delays_ns,1
 violane_rfr_1ghz,period_ns,1
-violane_rfr_1ghz,power_mw,131.652
-violane_rfr_1ghz,setup_slack_ns,0.00156
-violane_rfr_1ghz,synth_cells,82013
+violane_rfr_1ghz,power_mw,132.094
+violane_rfr_1ghz,setup_slack_ns,0.007912
+violane_rfr_1ghz,synth_cells,82207
 violane_rfr_1ghz,timed_endpoints,91696
-violane_rfr_1ghz,wire_length_um,1.34438e+06
+violane_rfr_1ghz,wire_length_um,1.36281e+06
