@@ -303,9 +303,9 @@ netlist starts within the outline's rule (52% +-1 with taps, 52.5% as at release
 plan was reviewed against the requirements before the work began; its five faults and their fixes are
 below. The work tried two levers, neither of which changes the RTL: clock gates inferred by synthesis,
 in four layouts (run r15), and the kit's small inverting gates in synthesis with the port-facing
-cells held during global placement (run r17, best -2.5 ps at the routed repair at 51.3%). None met
-1.000 ns, so release 2.0's design stands on main. The team's own review of RTL changes has no rows,
-since there were none.
+cells held during global placement (run r17, 51.3% at floorplan, -2.5 ps at the routed repair by the
+flow's timing and +7.9 ps by sign-off's). The second became release 2.1 (run r18). The team's own
+review of RTL changes has no rows, since there were none.
 
 .. list-table::
    :header-rows: 1
@@ -330,18 +330,18 @@ since there were none.
      - serious
      - A 2.1 layout renews the record with ``SIGNOFF_FLAGS=--record`` on a clean checkout and is
        released by ``--release`` on the commit that holds its CSV.
-     - not exercised: no 2.1 layout reached sign-off (runs r15 and r17); run r16's record check
-       compares 2.0 with its own CSV
+     - run r18: ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit a62cd27, the CSV
+       committed from it, and the ``--release`` run on the commit that holds it
    * - H3
      - The two utilization checks hold different tolerances (1.5 points in the CI floorplan check, 1
        in ``make measure-util``), and only the looser runs in CI, so a regression to 53.4% lands unseen.
      - moderate
      - One rule in both checks, the starting figure printed in every CI log, and a bad case at 53.2%,
        from the landing that brings the start within the rule.
-     - open: written and seen to fail on the 53.2% case and on 2.0's 53.1% on the branch
-       ``clock-gating-trial`` (run r15), and carried to the branch ``area-recovery`` (run r17) with
-       the 51.3% netlist; on main it would fail release 2.0, whose 53.1% stands open and listed, so
-       main keeps the 1.5-point CI check
+     - release 2.1 (runs r17 and r18): the floorplan check and ``make measure-util`` hold 52% +-1
+       with taps, CI prints the floorplan report's figure (51.3%) and runs the 53.2% case, which
+       fails with ``FAIL starting utilization in the floorplan report: 53.2%``; ``make measure-bad``
+       misses on it too
    * - H4
      - Merging a register copy that the specification keeps for timing (the requeue port's ack copy,
        reset and kick copies) moves its compare across the core and fails ``rq_valid`` or the stream

@@ -12,12 +12,13 @@ Every figure in this note comes from the routed database and the sign-off run of
 are generated from the database, so they follow a later run by the one command in section Regenerating.
 Figures that rest on the typical-only view of the SRAM macros are marked as estimates.
 
-Release 2.0 runs ``clk`` at 1 GHz where releases 1.0 and 1.1 ran it at 900 MHz. For slice assembly
-nothing else changes: the outline, the macros and their orientation, every pin with its layer, edge and
-place, the power grid and its feed points, and the port budgets are those of release 1.0. ``make
-check-pins`` compares the pins of the routed layout with the committed 1.0 pin table, and section
-Moved pins lists any pin that was allowed to move. The hand-off views are those of 2.0, and the top
-must time them at the new period.
+Releases 2.0 and 2.1 run ``clk`` at 1 GHz where releases 1.0 and 1.1 ran it at 900 MHz. Release 2.1
+is release 2.0's function in a smaller netlist, laid out again. For slice assembly nothing else
+changes: the outline, the macros and their orientation, every pin with its layer, edge and place, the
+power grid and its feed points, and the port budgets are those of release 1.0. ``make check-pins``
+compares the pins of the routed layout with the committed 1.0 pin table, and section Moved pins lists
+any pin that was allowed to move. The hand-off views are those of 2.1, and the top must take them in
+place of 2.0's: the tables below give 2.1's insertion, bank latency and through-bus timing.
 
 Pin order
 ---------

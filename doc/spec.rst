@@ -334,10 +334,10 @@ the gates of drive 0.5 and up that have at most two transistors in series, the s
 logic 120 um2). That netlist met 1.000 ns only after the port-facing cells (the send skid and requeue
 port gates, the send pending table and the requeue port registers) were held near their pins during
 global placement, and then to -2.5 ps at the routed repair by the flow's timing, +7.9 ps by
-sign-off's slack check. The other levers of the
+sign-off's slack check. That layout is release 2.1 (run r18: SIGNOFF PASS, starting utilization
+51.3% with taps). The other levers of the
 plan (register copies beyond those kept for timing, the wide read multiplexers' structure under
-one-hot or registered selects) need RTL changes with a design review and were not tried. The starting
-utilization therefore stays open at 53.1% on main.
+one-hot or registered selects) need RTL changes with a design review and were not tried.
 
 Placement:
 

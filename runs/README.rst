@@ -5,8 +5,9 @@ Each row is one run of the flow or of the sign-off that decided something.
 Timing figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
 and at the fast corner (FF) for hold, in ps, from the flow's own reports
 unless the row says sign-off.
-``signoff.csv`` holds the main figures of the release 2.0 run, written by ``signoff run`` with
-``--record``. Those of runs r08 (release 1.0) and r10 (release 1.1) stand in it at commit ba6a63e. Area is the standard-cell area in um2 without
+``signoff.csv`` holds the main figures of the release 2.1 run (r18), written by ``signoff run`` with
+``--record``. Those of runs r08 (release 1.0) and r10 (release 1.1) stand in it at commit ba6a63e, and
+those of release 2.0 (r13) at commit 9dfa2c4. Area is the standard-cell area in um2 without
 fill, taps and macros (15,449 um2 of macros come on top).
 
 .. list-table::
@@ -199,3 +200,14 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,470
      - r17_cell_choice.rst
+   * - r18
+     - a62cd27
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of release 2.1: SIGNOFF PASS, every own
+       check passing, starting utilization 51.3%; then the ``--release`` run on the commit with its CSV
+     - +7.9 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 15,469
+     - r18_release_2v1.rst
