@@ -51,3 +51,30 @@ measure-bad: measure-inputs
 	  grep -q '^FAIL' $(MEASURE_BAD)/$$excerpt.txt || { echo "measure-$$script stopped on $$*"; tail -n 20 $(MEASURE_BAD)/$$excerpt.log; exit 1; }; \
 	  echo "measure-$$script misses on $$*: $$(grep -h -m 3 -e MISS -e '^SLVT share' -e 'no clock pins' -e '^FAIL' $(MEASURE_BAD)/$$excerpt.txt | tr -s ' ' | paste -s -d ';' -)"; \
 	done
+
+# POWER BREAKDOWN
+# Sign-off's power of the workload test by kind, unit, register group and clock branch, read from a
+# sign-off run folder and the routed netlist. The table must add up to sign-off's power_mw within 0.1 mW.
+POWER_RUN     ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
+POWER_NETLIST ?= $(BUILD_DIR)/final.v
+POWER_LIMITS  ?= $(basename $(CONFIG)).limits.toml
+POWER_CASES   := tests/cases/power
+POWER_BAD     := $(BUILD_DIR)/power_breakdown_bad.txt
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	@mkdir -p $(BUILD_DIR)
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
+	  --limits $(POWER_LIMITS) --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_NETLIST) \
+	  --out $(BUILD_DIR)/power_breakdown.rst
+
+# A power table whose rows miss the report's power_mw by 1 mW must fail.
+power-breakdown-bad:
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) scripts/power_breakdown.py --instances $(POWER_CASES)/instances.tsv --report $(POWER_CASES)/report.json \
+	  --limits $(POWER_LIMITS) --activity $(POWER_CASES)/activity.tcl --netlist $(POWER_CASES)/final.v \
+	  --out $(BUILD_DIR)/power_breakdown_bad.rst > $(POWER_BAD) 2>&1; then \
+	  echo "power breakdown passed the bad case in $(POWER_CASES)"; exit 1; \
+	fi
+	@grep -q '^FAIL' $(POWER_BAD) || { echo "power breakdown stopped without a FAIL line"; tail -n 20 $(POWER_BAD); exit 1; }
+	@grep '^FAIL' $(POWER_BAD) | sed 's|^|power breakdown misses on $(POWER_CASES): |'
