@@ -2,7 +2,8 @@ TOP := violane_rfr
 BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/$(TOP)_1ghz.toml
+LEVEL := $(TOP)_lp
+CONFIG := signoff/$(LEVEL).toml
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_LIST := $(BUILD)/synth/rtl.f
@@ -113,4 +114,4 @@ clean:
 # The committed copy is regenerated from the power grid whenever it moves.
 power-sources: $(BUILD_DIR)/floorplan.def
 	{ echo "# Generated from the power grid by flow/lib/pdn.tcl through 'make power-sources'; do not edit."; \
-	  cat $(BUILD_DIR)/power_sources.toml; } > signoff/$(TOP).power.toml
+	  cat $(BUILD_DIR)/power_sources.toml; } > signoff/$(LEVEL).power.toml

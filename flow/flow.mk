@@ -99,21 +99,31 @@ check_floorplan_util_bad: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place.def
 	  --report tests/cases/floorplan_bad/floorplan_53v2.txt > $(BUILD_DIR)/check_floorplan_util_bad.txt
 	@grep '^FAIL' $(BUILD_DIR)/check_floorplan_util_bad.txt | paste -s -d ';' - | sed 's/^/floorplan check misses at 53.2%: /'
 
-# PIN ORDER AGAINST RELEASE 1.0
-# Slice assembly keeps the 1.0 pins, so each pin must stand where the committed 1.0 table puts it,
-# unless the integration note lists it as moved along its edge.
-PIN_TABLE   := $(BLOCK)/pins_1v0.txt
-MOVED_PINS  := doc/integration/moved_pins.rst
-PINS_INPUT  ?= $(FINAL_DEF)
+# PINS
+# Slice assembly keeps release 1.0's pins on their edges and layers and in their order. The
+# outline of the low-power netlist moves every position, so each pin must stand where the table
+# generated from the frozen floorplan puts it, unless the integration note lists it as moved
+# along its edge, and the order check compares edges, layers and order with 1.0's table.
+PIN_TABLE    := $(BLOCK)/pins_lp.txt
+ORDER_TABLE  := $(BLOCK)/pins_1v0.txt
+MOVED_PINS   := doc/integration/moved_pins.rst
+PINS_INPUT   ?= $(FINAL_DEF)
 
-.PHONY: check-pins check-pins-bad
-check-pins: $(PINS_INPUT)
-	python3 scripts/pin_order.py --def $(PINS_INPUT) --table $(PIN_TABLE) --moved $(MOVED_PINS)
+.PHONY: check-pins check-pins-order check-pins-bad pin-table
+check-pins: $(PINS_INPUT) check-pins-order
+	python3 scripts/pin_order.py --def $(PINS_INPUT) --table $(PIN_TABLE) --moved $(MOVED_PINS) --name frozen
 
-# Two south-edge bits that trade places and are not listed must fail the check.
+check-pins-order: $(PINS_INPUT)
+	python3 scripts/pin_order.py --def $(PINS_INPUT) --table $(ORDER_TABLE) --order-only
+
+# Two south-edge bits that trade places must fail the order check.
 check-pins-bad: $(PINS_INPUT)
 	@mkdir -p $(BUILD_DIR)
 	@sed -f tests/cases/views/pins_bad.sed $(PINS_INPUT) > $(BUILD_DIR)/pins_bad.def
-	@! python3 scripts/pin_order.py --def $(BUILD_DIR)/pins_bad.def --table $(PIN_TABLE) --moved $(MOVED_PINS) \
+	@! python3 scripts/pin_order.py --def $(BUILD_DIR)/pins_bad.def --table $(ORDER_TABLE) --order-only \
 	  > $(BUILD_DIR)/pins_bad.txt
-	@grep '^FAIL' $(BUILD_DIR)/pins_bad.txt | paste -s -d ';' - | sed 's/^/pin check misses on the swapped bits: /'
+	@grep '^FAIL' $(BUILD_DIR)/pins_bad.txt | paste -s -d ';' - | sed 's/^/pin order check misses on the swapped bits: /'
+
+pin-table: $(BUILD_DIR)/floorplan.def
+	python3 scripts/pin_order.py --def $< --table $(PIN_TABLE) --write \
+	  --source "floorplan DEF of the frozen low-power netlist"

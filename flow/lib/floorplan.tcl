@@ -14,6 +14,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source $flow_dir/lib/pdn.tcl
 
 scan_swap
+join_gate_test_pins
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -59,6 +59,40 @@ proc scan_swap {} {
   }
 }
 
+# GATE TEST PINS
+# Synthesis ties the test pin of each gate that it infers to a tie-low cell. Shift must clock
+# every flop, so those pins are moved to the scan enable, where the gates of the RTL already are.
+proc join_gate_test_pins {} {
+  set block [ord::get_db_block]
+  set enable [net_of_bterm $::scan_en_port]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $enable} {
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      error "scan: test pin of [$inst getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], neither scan_en nor a tie-low cell"
+    }
+    $pin disconnect
+    $pin connect $enable
+    incr joined
+  }
+  puts "scan: $joined gate test pins joined to $::scan_en_port"
+}
+
 # CLOCK OF A FLOP
 # Walks back from the clock pin through buffers, inverters and clock gates to a port.
 # With gates 0 a flop behind a clock gate has no root.

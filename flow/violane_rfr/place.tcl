@@ -161,10 +161,23 @@ proc anchor_block {insts x y} {
   }
 }
 
+# The pending table is held at the east edge of the crossbar fence, midway between the fence and
+# the north bank row.
 proc anchor_pending_table {} {
   set insts [find_insts {u_ctrl.u_send.pend_*}]
-  anchor_block $insts 150.0 150.0
-  puts "place: [llength $insts] pending table registers held at 150 150"
+  set block [ord::get_db_block]
+  set fence [lindex [[$block findRegion xbar] getBoundaries] 0]
+  set bank_floor 1e9
+  foreach inst [find_insts {u_walk.g_bank*u_macro}] {
+    set floor [to_um [[$inst getBBox] yMin]]
+    if {$floor > [to_um [$fence yMax]]} {
+      set bank_floor [expr {min($bank_floor, $floor)}]
+    }
+  }
+  set x [to_um [$fence xMax]]
+  set y [expr {([to_um [$fence yMax]] + $bank_floor) / 2}]
+  anchor_block $insts $x $y
+  puts [format "place: %d pending table registers held at %.1f %.1f" [llength $insts] $x $y]
   return $insts
 }
 

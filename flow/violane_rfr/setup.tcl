@@ -43,9 +43,9 @@ set core_utilization   0.52
 set core_aspect        1.3    ;# width over height
 set core_margin        1.08   ;# die edge to core, four rows
 
-# The outline was fixed at RTL freeze from the netlist of that commit (52.4%
-# at 1.3:1). A later netlist is placed in the same outline.
-set core_outline       {270.27 207.90}
+# The outline was fixed at netlist freeze from the low-power netlist (52.0%
+# at 1.3:1, 52.6% with taps). A later netlist is placed in the same outline.
+set core_outline       {265.356 204.12}
 set place_site         asap7sc7p5t
 set bank_channel       10.0   ;# between the pin edges of a bank pair
 set pair_gap           2.0    ;# between neighbouring pairs, halos aside
@@ -55,7 +55,7 @@ set macro_halo         1.0    ;# rows kept clear around every macro
 set west_end_margin    2.16   ;# rows between the west edge and the packet map
 set east_end_margin    2.16
 set station_density    0.45
-set xbar_density       0.50
+set xbar_density       0.45   ;# 0.50 left router faults in the fence of the smaller outline
 
 # TAPS AND GRID
 set tap_cell           TAPCELL_ASAP7_75t_L

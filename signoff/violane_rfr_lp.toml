@@ -1,4 +1,4 @@
-include = ["signoff/violane_rfr_1ghz.limits.toml", "signoff/violane_rfr.power.toml"]
+include = ["signoff/violane_rfr_lp.limits.toml", "signoff/violane_rfr_lp.power.toml"]
 design = "design.json"
 
 [files]
@@ -85,6 +85,10 @@ max = 0.0
 [[goal]]
 figure = "bench_stab_cmd_wait_max"  # most wait states of a STAB_CMD access, lookups in every cycle meanwhile
 max = 6.0
+
+[[goal]]
+figure = "power_mw"                 # function power of the workload at TT, 7 mW under release 2.1's 132.1 mW
+max = 125.0
 
 # MUTANTS
 # Three drawn mutants survive within the bars. The configuration has no key for a single
