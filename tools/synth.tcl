@@ -25,7 +25,7 @@ foreach library $libraries {
 
 # CELL CHOICE
 # Flops are limited to those with a scan twin (DFFHQNx*), because scan
-# replaces them after the floorplan. Clock gates come from the RTL alone.
+# replaces them after the floorplan.
 # The kit's inverting gates of under one drive (the xp cells) are the only
 # small forms of most of its complex gates: barred, the read and hold
 # multiplexers came out as AO32, OA331 and OA332 cells. They are used at a
@@ -65,6 +65,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # Every gate that the RTL places stays, even one whose enable is constant,
 # so the tree and the equivalence check see the structure as written.
 set_dont_touch [get_cells -hierarchical *.u_icg]
+
+# Sets of eight bits and more that share an enable load through an inferred
+# gate of the same cell in place of a hold multiplexer on every bit. None goes
+# behind a gate of the RTL, since two gates in series deepen every branch of
+# the tree. The test pin comes tied low and is joined to scan_en in layout.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
 
 # SYNTHESIS
 file mkdir $out_dir
