@@ -358,3 +358,60 @@ review of RTL changes has no rows, since there were none.
        runs the faults check, ``make bench-probe-mutants`` and the proofs with their -bad twins.
      - not exercised: no RTL changed (runs r15 and r17); run r16's faults and mutants checks ran on
        the unchanged text
+
+Low-power derivative at 1 GHz
+-----------------------------
+
+The derivative ``violane_rfr_lp`` is planned as release 2.1's function at 1.000 ns with the
+standard-cell power cut by about a fifth, in an outline of its own fitted at 52% from its frozen
+netlist. The plan was reviewed against the requirements before the work began, and the five faults
+below were fixed in it. The work needed no RTL change: synthesis infers the clock gates, and the
+equivalence check proves them as enables (runs r19 and r20). The team's own review of RTL changes
+therefore has no rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - A gate of -50 ps at the clock tree stage would have stopped release 2.1's own layout (-53.1 ps
+       there, +7.9 ps at sign-off), and an attempt that is not routed has no sign-off power figure.
+     - serious
+     - An attempt counts only when it is routed, taken through the ECO stage and run through
+       sign-off's power and slack checks.
+     - run r20: the attempt stood at -49.5 ps at the tree stage and reads +5.8 ps and 124.4 mW by
+       sign-off's slack and power checks
+   * - J2
+     - The freeze needs the power aim and setup within 15 ps, but the fallback began only on a power
+       miss, so three attempts like run r15's third (123 mW, -67.2 ps) could neither freeze nor fall
+       back.
+     - serious
+     - The fallback begins when three attempts miss the bar, each row judged on both parts.
+     - run r20's attempt table, each attempt set against the power aim and the setup bar
+   * - J3
+     - A new locked limits file fails the lock check on every commit without an equal copy: main's CI
+       until the copy lands, release 2.1's commit and later ones.
+     - serious
+     - The lock is copied first, release 2.1 rebuilds from commit 9f205ed outside the project tree,
+       and the closing job copies the limits again.
+     - CI's lock check on the commit that copies the limits, and the README's releases section
+   * - J4
+     - A skid entry gated by the write pointer alone loads the port's beat into the unread head when
+       the skid is full (three entries, write pointer equal to read pointer), so a wrong descriptor
+       reaches the banks.
+     - serious
+     - The gate opens only while that entry is free.
+     - not exercised: the derivative changes no RTL, and the send skid keeps release 2.1's gates
+       and their enables
+   * - J5
+     - An activity table over the sustained window (1,200 of about 13,250 cycles) disagrees with an
+       aim on the whole workload run about fourfold on the send-side sets (250 against 982 beats per
+       kcycle).
+     - moderate
+     - Every power figure and the activity table come from the same whole run at the typical corner.
+     - run r19: the table of release 2.1 adds up to 132.09 mW, sign-off's figure of run r18

@@ -20,6 +20,13 @@ compares the pins of the routed layout with the committed 1.0 pin table, and sec
 any pin that was allowed to move. The hand-off views are those of 2.1, and the top must take them in
 place of 2.0's: the tables below give 2.1's insertion, bank latency and through-bus timing.
 
+The low-power derivative ``violane_rfr_lp``, which main now builds, keeps release 2.1's ports, port
+budgets, macros and their orientation, and the pins' edges, layers and order, but has an outline of
+its own: the die is 267.516 x 206.28 um (55,183 um2) where 2.1's is 272.43 x 210.06 um, so every pin
+position, the grid's feed points and the macro positions move with it. ``make check-pins`` compares
+its pins with the pin table generated from its frozen floorplan and their order with release 1.0's
+table. It is not signed off yet, and the tables below stay those of release 2.1 until it is.
+
 Pin order
 ---------
 

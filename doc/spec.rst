@@ -455,6 +455,120 @@ sized to pass it as run.
 
 Signal routing uses M1 to M7. M8 and M9 carry only power.
 
+Low-power derivative
+--------------------
+
+The derivative ``violane_rfr_lp`` keeps release 2.1's function, latencies and port behaviour at
+1.000 ns and cuts the function power to at most 125.0 mW, 7 mW under release 2.1's 132.1 mW. That is
+about a fifth of the 36.9 mW that the standard cells draw. The macros' 95.2 mW stay as they are, and
+their clocks stay ungated, because the abstract SRAM model charges its clock-pin energy on every edge
+whatever its enable, so a gated macro clock would lower the figure with no matching gain in a real
+memory. Every power figure is sign-off's ``power_mw``: the whole ``workload`` test at the typical
+corner, 13,254 cycles.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 (run r19, from run r18's sign-off) spends 20.0 mW in flops, 8.5 mW in the clock tree and
+8.4 mW in other logic. The 9,673 flops that load on an enable through a hold multiplexer draw 12.1
+mW, and the ungated branches of the tree that clock them and the 2,050 flops that load in every cycle
+draw 5.8 mW more. Most enable-loaded groups load in under a tenth of the cycles: 100 of the 139 groups
+of eight bits and more (6,326 bits), with the stream table's write-back rows, retry buffer, side table
+and queues the largest. The hold multiplexers themselves draw 0.1 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis puts a clock gate in front of every set of eight register bits or more that share an enable,
+in place of the hold multiplexer on each bit. The gate is the cell of the RTL's clock-gate wrapper
+(``ICGx1_ASAP7_75t_R``). No set that is already behind a gate of the RTL gets one, so no branch has two
+gates in series. The test pin of each inferred gate comes tied low from synthesis and is joined to
+``scan_en`` in the floorplan stage, beside the RTL's own gates, so that shift clocks every flop. The
+frozen netlist has 951 inferred gates for 7,173 bits. Sets of under eight bits (2,406 bits) keep their
+multiplexers, since a gate and its enable's timing would cost more there than the flops' power. No
+register changes what it holds in any cycle: the equivalence check proves the placed netlist against
+the RTL with the gates taken as enables, and no RTL file changes.
+
+Effects on the tree and timing:
+
+* The inferred gates hang from the shared trunk, which grows from 0.8 to 2.9 mW, while the ungated
+  branches fall from 5.8 to 2.9 mW. The tree balances gated and ungated flops: at the routed trial the
+  mean arrival at SS is 401.7 ps ungated, 405.2 ps behind the RTL's gates and 402.2 ps behind the
+  inferred ones. The spread over every ``clk`` pin grows from 32.0 to 52.4 ps at SS (24.3 to 38.2 ps
+  at FF), with a bank macro's clock pin latest, so the tree's aim of 30 ps stays open.
+* Port classes. The RTL's port-facing gates (the send skid buffer's and the requeue port's) keep
+  release 2.1's held placement. An inferred gate whose enable starts at a port loses about 190 ps, as
+  those do, because its clock pin runs ahead of its registers' mean arrival. The eight gates of the
+  requeue unit's release entries take ``rq_ready`` and are the thinnest paths of the trial (+5.8 ps at
+  sign-off). If the closing work needs margin there, those entries keep their multiplexers.
+* The stream table's read-modify-write, which lost up to 57 ps in run r15 on release 2.0's cell set,
+  stands at +23.0 ps in the trial against +29.1 ps in release 2.1 (the flow's timer on sign-off's
+  extraction), so its sets are gated with the rest.
+
+Expected and measured power by part, in mW (run r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.1
+     - Derivative
+   * - Flops
+     - 20.0
+     - 12.0
+   * - Clock tree and gates
+     - 8.5
+     - 8.8
+   * - Other logic
+     - 8.4
+     - 8.4
+   * - Macros
+     - 95.2
+     - 95.2
+   * - Total
+     - 132.1
+     - 124.4
+
+Outline
+~~~~~~~
+
+The netlist is frozen at commit 32b1583: 77,015 cells from synthesis with 21,699 registers and 951
+inferred clock gates, 12,698 um2 of standard cells at floorplan without taps and 13,026 um2 with them.
+After the freeze a change of RTL or synthesis settings needs a reason from a report, a review or a
+failing test. The outline follows the frozen netlist by release 1.0's rule: standard cells without taps, flops counted
+as scan flops, and the macros at 52% and 1.3:1, the height rounded up to a pair of rows and the width to
+the site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Standard cells, without taps
+     - 12,698 um2
+     - frozen netlist, flops as scan flops
+   * - Macros
+     - 15,449 um2
+     - 16 x 256x64, 4 x 256x32, 2 x 256x128
+   * - Core
+     - 265.356 x 204.12 um, 54,164 um2
+     - 28,147 / 0.52 at 1.3:1, on the placement grid
+   * - Die
+     - 267.516 x 206.28 um, 55,183 um2
+     - 1.08 um of margin, 3.6% under release 2.1's 57,227 um2
+   * - Starting utilization
+     - 52.0%, 52.6% with taps
+     - 13,026 um2 of cells with taps
+
+Macros, channels, halos, the through-bus regions, the grid, its feed points and the clock plan follow
+the outline through the scripts' queries, and the send pending table is held at the east edge of the
+crossbar fence, midway up to the north bank row. The crossbar fence is sized at 45% cell density, not
+50%: in the smaller outline the first trial left 73 router faults inside it. Pins keep release 1.0's
+edges, layers and order, spread by the same rule, so every position moves. The pin table of the
+derivative is generated from the frozen floorplan.
+
 Models
 ------
 
