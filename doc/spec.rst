@@ -485,7 +485,8 @@ in place of the hold multiplexer on each bit. The gate is the cell of the RTL's 
 gates in series. The test pin of each inferred gate comes tied low from synthesis and is joined to
 ``scan_en`` in the floorplan stage, beside the RTL's own gates, so that shift clocks every flop. The
 frozen netlist has 951 inferred gates for 7,173 bits. Sets of under eight bits (2,406 bits) keep their
-multiplexers, since a gate and its enable's timing would cost more there than the flops' power. No
+multiplexers. In release 2.1 the 1,178 such groups hold 3.0 mW of flops, so a gate for each would save
+little and add an enable path to time at every gate. No
 register changes what it holds in any cycle: the equivalence check proves the placed netlist against
 the RTL with the gates taken as enables, and no RTL file changes.
 
@@ -504,6 +505,13 @@ Effects on the tree and timing:
 * The stream table's read-modify-write, which lost up to 57 ps in run r15 on release 2.0's cell set,
   stands at +23.0 ps in the trial against +29.1 ps in release 2.1 (the flow's timer on sign-off's
   extraction), so its sets are gated with the rest.
+
+Levers not taken. The 2,050 flops that load in every cycle (2.9 mW) hold values behind valid bits,
+and a gate on a registered valid would stop them in idle cycles, but that changes what they hold and
+needs an RTL change with its review. A send skid entry gated by the write pointer while it is free
+would take the port out of the skid gates' enables, and is not needed while those keep 2.1's held
+placement. The synthesis cell choice stays release 2.1's (drive 0.5 and up, at most two transistors
+in series), which met timing in the trial.
 
 Expected and measured power by part, in mW (run r20):
 

@@ -6,7 +6,7 @@ Timing figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
 and at the fast corner (FF) for hold, in ps, from the flow's own reports
 unless the row says sign-off.
 ``signoff.csv`` holds the main figures of the release 2.1 run (r18), written by ``signoff run`` with
-``--record``. Those of runs r08 (release 1.0) and r10 (release 1.1) stand in it at commit ba6a63e, and
+``--record``; it has no row of the low-power derivative yet. Those of runs r08 (release 1.0) and r10 (release 1.1) stand in it at commit ba6a63e, and
 those of release 2.0 (r13) at commit 9dfa2c4. Area is the standard-cell area in um2 without
 fill, taps and macros (15,449 um2 of macros come on top).
 
@@ -211,3 +211,36 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,469
      - r18_release_2v1.rst
+   * - r19
+     - 15de8d2
+     - release 2.1's sign-off power (run r18) by kind, unit, register group with its load share, and
+       clock branch; ten worst setup endpoints
+     -
+     -
+     -
+     -
+     -
+     - 15,469
+     - r19_power_table.rst
+   * - r20
+     - 32b1583
+     - low-power derivative, inferred clock gates (8 bits and more) in its own outline, routed and
+       through the ECO stage; sign-off's power 124.4 mW, slack and equivalence checks pass
+     - +5.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 15,519
+     - r20_lp_trial.rst
+   * - r21
+     - 15de8d2
+     - clean-checkout ``make signoff`` of the derivative at netlist freeze: SIGNOFF OPEN, 29 passed,
+       record open, every own check passing
+     - +5.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 15,519
+     - r21_lp_freeze.rst
