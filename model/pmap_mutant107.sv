@@ -31,9 +31,12 @@ module pmap_mutant107
   input pmap_entry_t           rec_entry,
   input logic                  rec_memo_ack,
   input logic                  rec_memo_loss,
+  input logic [2:0]            rec_pend,
   input logic                  memo_head_ack,
   input logic                  memo_head_loss,
   input logic                  memo_hit,
+  input logic                  start_valid,
+  input logic [2:0]            start_entry,
   input logic                  ret_valid,
   input logic [9:0]            ret_slot,
   input logic [9:0]            chk_slot
@@ -71,6 +74,7 @@ module pmap_mutant107
     logic                        memo_ack;
     logic [9:0]                  memo_slot;
     logic [3:0]                  memo_gen;
+    logic [7:0]                  memo_mask;
     logic                        job_valid;
     logic                        job_ack;
     logic [9:0]                  job_slot;
@@ -123,6 +127,7 @@ module pmap_mutant107
     .rec_entry      (rec_entry),
     .rec_memo_ack   (rec_memo_ack),
     .rec_memo_loss  (rec_memo_loss),
+    .rec_pend       (rec_pend),
     .rec_ready      (out_original.rec_ready),
     .rec_done       (out_original.rec_done),
     .memo_head_ack  (memo_head_ack),
@@ -131,7 +136,10 @@ module pmap_mutant107
     .memo_ack       (out_original.memo_ack),
     .memo_slot      (out_original.memo_slot),
     .memo_gen       (out_original.memo_gen),
+    .memo_mask      (out_original.memo_mask),
     .memo_hit       (memo_hit),
+    .start_valid    (start_valid),
+    .start_entry    (start_entry),
     .ret_valid      (ret_valid),
     .ret_slot       (ret_slot),
     .job_valid      (out_original.job_valid),
@@ -203,6 +211,7 @@ module pmap_mutant107
     .rec_entry      (rec_entry),
     .rec_memo_ack   (rec_memo_ack),
     .rec_memo_loss  (rec_memo_loss),
+    .rec_pend       (rec_pend),
     .rec_ready      (out_mutant.rec_ready),
     .rec_done       (out_mutant.rec_done),
     .memo_head_ack  (memo_head_ack),
@@ -211,7 +220,10 @@ module pmap_mutant107
     .memo_ack       (out_mutant.memo_ack),
     .memo_slot      (out_mutant.memo_slot),
     .memo_gen       (out_mutant.memo_gen),
+    .memo_mask      (out_mutant.memo_mask),
     .memo_hit       (memo_hit),
+    .start_valid    (start_valid),
+    .start_entry    (start_entry),
     .ret_valid      (ret_valid),
     .ret_slot       (ret_slot),
     .job_valid      (out_mutant.job_valid),
@@ -314,7 +326,9 @@ module pmap_mutant107
     (u_events_mutant.loss_slot[0] == u_events_original.loss_slot[0]) &&
     (u_events_mutant.loss_slot[1] == u_events_original.loss_slot[1]) &&
     (u_events_mutant.loss_gen[0]  == u_events_original.loss_gen[0]) &&
-    (u_events_mutant.loss_gen[1]  == u_events_original.loss_gen[1]);
+    (u_events_mutant.loss_gen[1]  == u_events_original.loss_gen[1]) &&
+    (u_events_mutant.loss_keep[0] == u_events_original.loss_keep[0]) &&
+    (u_events_mutant.loss_keep[1] == u_events_original.loss_keep[1]);
   assign rel_alike =
     (u_events_mutant.rel_wptr     == u_events_original.rel_wptr) &&
     (u_events_mutant.rel_rptr     == u_events_original.rel_rptr) &&
@@ -325,7 +339,7 @@ module pmap_mutant107
     (u_events_mutant.rel_entry[1] == u_events_original.rel_entry[1]);
   assign pipe_alike =
     (u_events_mutant.p1          == u_events_original.p1) &&
-    (u_events_mutant.p2[52:32]   == u_events_original.p2[52:32]) &&
+    (u_events_mutant.p2[60:32]   == u_events_original.p2[60:32]) &&
     (u_events_mutant.st_state    == u_events_original.st_state);
   assign p2_entry_alike = !u_events_original.p2.valid ||
                           (u_events_mutant.p2.entry == u_events_original.p2.entry);

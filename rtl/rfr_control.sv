@@ -63,6 +63,8 @@ module rfr_control
 
   localparam int JOB_SLOTS   = 8;
   localparam int STAGE_DEPTH = 4;
+  localparam int PEND_DEPTH  = 8;
+  localparam int PEND_BITS   = $clog2(PEND_DEPTH);
 
   // INIT
   logic init_done;
@@ -105,6 +107,10 @@ module rfr_control
   logic [9:0]                  memo_slot;
   logic [3:0]                  memo_gen;
   logic                        memo_hit;
+  logic [PEND_BITS-1:0]        rec_pend;
+  logic [PEND_DEPTH-1:0]       memo_mask;
+  logic                        start_valid;
+  logic [PEND_BITS-1:0]        start_entry;
 
   logic                        ret_valid;
   logic [9:0]                  ret_slot;
@@ -118,7 +124,8 @@ module rfr_control
   // EVENTS
   rfr_events #(
     .JOB_SLOTS   (JOB_SLOTS),
-    .STAGE_DEPTH (STAGE_DEPTH)
+    .STAGE_DEPTH (STAGE_DEPTH),
+    .PEND_DEPTH  (PEND_DEPTH)
   ) u_events (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -143,6 +150,7 @@ module rfr_control
     .rec_entry      (rec_entry),
     .rec_memo_ack   (rec_memo_ack),
     .rec_memo_loss  (rec_memo_loss),
+    .rec_pend       (rec_pend),
     .rec_ready      (rec_ready),
     .rec_done       (rec_done),
     .memo_head_ack  (memo_head_ack),
@@ -151,7 +159,10 @@ module rfr_control
     .memo_ack       (memo_ack),
     .memo_slot      (memo_slot),
     .memo_gen       (memo_gen),
+    .memo_mask      (memo_mask),
     .memo_hit       (memo_hit),
+    .start_valid    (start_valid),
+    .start_entry    (start_entry),
     .ret_valid      (ret_valid),
     .ret_slot       (ret_slot),
     .job_valid      (job_valid),
@@ -198,7 +209,9 @@ module rfr_control
   );
 
   // SEND
-  rfr_send u_send (
+  rfr_send #(
+    .PEND_DEPTH (PEND_DEPTH)
+  ) u_send (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -224,6 +237,7 @@ module rfr_control
     .rec_entry      (rec_entry),
     .rec_memo_ack   (rec_memo_ack),
     .rec_memo_loss  (rec_memo_loss),
+    .rec_pend       (rec_pend),
     .rec_ready      (rec_ready),
     .rec_done       (rec_done),
     .memo_head_ack  (memo_head_ack),
@@ -232,7 +246,10 @@ module rfr_control
     .memo_ack       (memo_ack),
     .memo_slot      (memo_slot),
     .memo_gen       (memo_gen),
-    .memo_hit       (memo_hit)
+    .memo_mask      (memo_mask),
+    .memo_hit       (memo_hit),
+    .start_valid    (start_valid),
+    .start_entry    (start_entry)
   );
 
   // RECLAIM

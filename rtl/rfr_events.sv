@@ -3,7 +3,8 @@ module rfr_events
   import rfr_pkg::*;
 #(
   parameter int JOB_SLOTS   = 8,
-  parameter int STAGE_DEPTH = 4
+  parameter int STAGE_DEPTH = 4,
+  parameter int PEND_DEPTH  = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -38,6 +39,7 @@ module rfr_events
   input  pmap_entry_t                 rec_entry,
   input  logic                        rec_memo_ack,   // remembered events of the offered record
   input  logic                        rec_memo_loss,
+  input  logic [$clog2(PEND_DEPTH)-1:0] rec_pend,     // pending entry of the offered record
   output logic                        rec_ready,
   output logic                        rec_done,
   input  logic                        memo_head_ack,
@@ -46,7 +48,10 @@ module rfr_events
   output logic                        memo_ack,
   output logic [9:0]                  memo_slot,
   output logic [3:0]                  memo_gen,
+  output logic [PEND_DEPTH-1:0]       memo_mask,
   input  logic                        memo_hit,
+  input  logic                        start_valid,
+  input  logic [$clog2(PEND_DEPTH)-1:0] start_entry,
 
   // RETIRE AND RECLAIM JOBS
   input  logic                        ret_valid,
@@ -90,6 +95,7 @@ module rfr_events
     logic [9:0]  slot;
     logic [3:0]  gen;
     logic        killed;
+    logic [PEND_DEPTH-1:0] keep;   // pending entries the event may be kept with
     pmap_entry_t entry;
   } stage_t;
 
@@ -123,6 +129,14 @@ module rfr_events
   assign kill.slot  = ack_slot;
   assign kill.gen   = ack_gen;
 
+  // PACKET STARTS
+  // An event may be kept only with the packets that were pending when it was accepted. Each event
+  // carries a bit for every pending entry, set on acceptance and cleared when a packet starts in
+  // that entry later, so the decision stage judges it as on its acceptance edge.
+  logic [PEND_DEPTH-1:0] start_clear;
+
+  assign start_clear = start_valid ? (PEND_DEPTH'(1) << start_entry) : '0;
+
   // LOSS QUEUE
   logic       loss_push;
   logic       loss_pop;
@@ -133,6 +147,8 @@ module rfr_events
   logic [1:0] loss_count_next;
   logic [9:0] loss_slot [2];
   logic [3:0] loss_gen  [2];
+  logic [PEND_DEPTH-1:0] loss_keep [2];
+  logic [1:0] loss_live;
 
   // The distributed reset is a flop too, so the gated ready still leaves through one gate. It
   // drops on the edge the unit enters reset instead of one edge later.
@@ -148,10 +164,15 @@ module rfr_events
       loss_ready_q <= 1'b0;
       loss_slot    <= '{default: '0};
       loss_gen     <= '{default: '0};
+      loss_keep    <= '{default: '0};
     end else begin
+      for (int i = 0; i < 2; i++) begin
+        loss_keep[i] <= loss_keep[i] & ~start_clear;
+      end
       if (loss_push) begin
         loss_slot[loss_wptr] <= loss_data.slot;
         loss_gen[loss_wptr]  <= loss_data.gen;
+        loss_keep[loss_wptr] <= '1;
         loss_wptr            <= ~loss_wptr;
       end
       if (loss_pop) begin
@@ -161,6 +182,9 @@ module rfr_events
       loss_ready_q <= init_done & (loss_count_next < 2'd2);
     end
   end
+
+  assign loss_live[0] = (loss_count == 2'd2) | ((loss_count == 2'd1) & ~loss_rptr);
+  assign loss_live[1] = (loss_count == 2'd2) | ((loss_count == 2'd1) & loss_rptr);
 
   // RELEASE QUEUE
   logic       rel_push;
@@ -232,13 +256,25 @@ module rfr_events
   logic rec_ahead_loss;
   logic rec_job;
   logic rec_stage;
+  logic rec_behind_loss;
 
-  assign rec_at_p1      = p1.valid & (p1.slot == rec_slot) & (p1.gen == rec_entry.gen);
-  assign rec_at_p2      = p2.valid & (p2.slot == rec_slot) & (p2.gen == rec_entry.gen);
+  assign rec_at_p1      = p1.valid & (p1.slot == rec_slot) & (p1.gen == rec_entry.gen) & p1.keep[rec_pend];
+  assign rec_at_p2      = p2.valid & (p2.slot == rec_slot) & (p2.gen == rec_entry.gen) & p2.keep[rec_pend];
   assign rec_ahead_ack  = (rec_at_p1 & (p1.kind == EV_ACK)) | (rec_at_p2 & (p2.kind == EV_ACK));
   assign rec_ahead_loss = (rec_at_p1 & (p1.kind == EV_LOSS)) | (rec_at_p2 & (p2.kind == EV_LOSS));
   assign rec_job        = rec_memo_ack | rec_ahead_ack;
   assign rec_stage      = rec_memo_loss | rec_ahead_loss;
+
+  // A waiting loss that was accepted before the record's packet started must be decided first, or
+  // it would find the packet recorded and walk it.
+  always_comb begin
+    rec_behind_loss = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      if (loss_live[i] & (loss_slot[i] == rec_slot) & (loss_gen[i] == rec_entry.gen) & ~loss_keep[i][rec_pend]) begin
+        rec_behind_loss = 1'b1;
+      end
+    end
+  end
 
   // EVENT SELECTION
   logic   sel_ack;
@@ -251,7 +287,8 @@ module rfr_events
   // release (the ack wins), so a release killed there is never offered.
   assign sel_ack  = ack_held;
   assign sel_rel  = ~ack_held & rel_head_live & job_room;
-  assign sel_rec  = ~ack_held & ~sel_rel & rec_valid & (job_room | ~rec_job) & (stage_room | ~rec_stage);
+  assign sel_rec  = ~ack_held & ~sel_rel & rec_valid & ~rec_behind_loss & (job_room | ~rec_job)
+                  & (stage_room | ~rec_stage);
   assign sel_loss = ~ack_held & ~sel_rel & ~sel_rec & (loss_count != 2'd0) & stage_room;
 
   assign rec_ready = sel_rec;
@@ -264,6 +301,7 @@ module rfr_events
     p0.job_claim   = sel_ack | sel_rel | (sel_rec & rec_job);
     p0.stage_claim = sel_loss | (sel_rec & rec_stage);
     p0.entry       = rec_entry;
+    p0.keep        = '1;
     if (sel_ack) begin
       p0.kind = EV_ACK;
       p0.slot = ack_slot;
@@ -280,6 +318,7 @@ module rfr_events
       p0.kind = EV_LOSS;
       p0.slot = loss_slot[loss_rptr];
       p0.gen  = loss_gen[loss_rptr];
+      p0.keep = loss_keep[loss_rptr];
     end
   end
 
@@ -306,8 +345,10 @@ module rfr_events
       st_state <= SLOT_FREE;
     end else begin
       p1        <= p0;
+      p1.keep   <= p0.keep & ~start_clear;
       p2        <= p1;
       p2.killed <= p1.killed | p1_hit;
+      p2.keep   <= p1.keep & ~start_clear;
       if (p1.kind != EV_RECORD) begin
         p2.entry <= rd_entry;
       end
@@ -341,6 +382,7 @@ module rfr_events
   assign st_slot   = p2.slot;
   assign memo_slot = p2.slot;
   assign memo_gen  = p2.gen;
+  assign memo_mask = p2.keep;
   assign memo_ack  = p2.kind == EV_ACK;
   assign job_slot  = p2.slot;
   assign job_entry = p2.entry;

@@ -41,6 +41,7 @@ module rfr_send
   output pmap_entry_t                    rec_entry,
   output logic                           rec_memo_ack,
   output logic                           rec_memo_loss,
+  output logic [$clog2(PEND_DEPTH)-1:0]  rec_pend,
   input  logic                           rec_ready,
   input  logic                           rec_done,
   output logic                           memo_head_ack,
@@ -49,7 +50,10 @@ module rfr_send
   input  logic                           memo_ack,
   input  logic [9:0]                     memo_slot,
   input  logic [3:0]                     memo_gen,
-  output logic                           memo_hit
+  input  logic [PEND_DEPTH-1:0]          memo_mask,
+  output logic                           memo_hit,
+  output logic                           start_valid,
+  output logic [$clog2(PEND_DEPTH)-1:0]  start_entry
 );
 
   localparam int PEND_BITS = $clog2(PEND_DEPTH);
@@ -127,22 +131,29 @@ module rfr_send
   logic [PEND_BITS:0]          pend_count;
   logic                        pend_push;
   logic [PEND_DEPTH-1:0]       memo_match;
+  logic [PEND_DEPTH-1:0]       memo_keep;
   logic [PEND_DEPTH-1:0]       started_match;
   logic                        take_first;
   logic                        rec_pop;
 
-  assign pend_push = skid_push & snd_data.first;
+  assign pend_push   = skid_push & snd_data.first;
+  assign start_valid = pend_push;
+  assign start_entry = pend_wptr;
 
+  // A loss is kept only by a packet that holds no kept event yet, an ack by one that holds no kept
+  // ack. Any other match is a second kept event, which is stale.
   for (genvar i = 0; i < PEND_DEPTH; i++) begin : g_pend_match
-    assign memo_match[i]    = pend_valid[i] & (pend_slot[i] == memo_slot) & (pend_gen[i] == memo_gen);
+    assign memo_match[i]    = pend_valid[i] & memo_mask[i] & (pend_slot[i] == memo_slot) & (pend_gen[i] == memo_gen);
+    assign memo_keep[i]     = memo_match[i] & ~pend_ack[i] & (memo_ack | ~pend_loss[i]);
     assign started_match[i] = pend_valid[i] & pend_started[i] & (pend_slot[i] == chk_slot);
   end
 
-  assign memo_hit       = |memo_match;
+  assign memo_hit       = |memo_keep;
   assign memo_head_ack  = pend_ack[pend_rptr];
   assign memo_head_loss = pend_loss[pend_rptr];
   assign rec_memo_ack   = pend_ack[offer_ptr];
   assign rec_memo_loss  = pend_loss[offer_ptr];
+  assign rec_pend       = offer_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,10 +171,10 @@ module rfr_send
     end else begin
       if (memo_valid) begin
         for (int i = 0; i < PEND_DEPTH; i++) begin
-          if (memo_match[i] & memo_ack) begin
+          if (memo_keep[i] & memo_ack) begin
             pend_ack[i] <= 1'b1;
           end
-          if (memo_match[i] & ~memo_ack) begin
+          if (memo_keep[i] & ~memo_ack) begin
             pend_loss[i] <= 1'b1;
           end
         end
