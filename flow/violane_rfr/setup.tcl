@@ -51,8 +51,8 @@ set bank_channel       10.0   ;# between the pin edges of a bank pair
 set pair_gap           2.0    ;# between neighbouring pairs, halos aside
 set pmap_channel       8.0
 set stab_channel       8.0
-set macro_halo         1.0    ;# rows kept clear around every macro
-set west_end_margin    2.16   ;# rows between the west edge and the packet map
+set macro_halo         1.0    ;# um kept clear around every macro
+set west_end_margin    2.16   ;# um between the west edge and the packet map
 set east_end_margin    2.16
 set station_density    0.45
 set xbar_density       0.45   ;# 0.50 left router faults in the fence of the smaller outline
