@@ -275,6 +275,8 @@ and a late event of the old use would otherwise apply to the new one.
 The block accepts a beat whenever ``snd_ready`` is 1. Accepted beats wait in a skid buffer of three beats.
 A beat whose slot is not FREE stays there, and ``snd_ready`` stays 0, until that slot is retired. The
 packet is recorded (PACKET_RECORDED counts it) once its last beat and its packet map entry are written.
+A packet starts in a bank with at least 32 free descriptors, so the send port can wait while up to
+8 x 31 descriptors are free.
 
 Each MAX_DATA or MAX_STREAM_DATA beat raises its row's fc_value to at least its value. With no other
 stream table traffic this takes effect within 16 cycles of the beat's acceptance.
@@ -333,6 +335,8 @@ and counted in EVENT_STALE, and it has no other effect.
 
 A loss or ack whose slot and gen match a packet that has been accepted on the send port but not yet
 recorded is kept with that packet and applied, in order, when it is recorded. Such an event is not stale.
+A packet is pending from the edge on which its first beat is accepted. An event accepted on that edge or
+later is kept with it, and one accepted earlier is judged without it.
 A kept ack makes the packet go from FREE straight to RECLAIM and it is never walked. A kept loss alone
 makes it go to WALK. A second kept event follows the table, so a loss after a kept ack, or a second kept
 ack, is stale.
@@ -358,7 +362,8 @@ transfer.
 The kill also reaches the events that have not been decided yet. A loss of the same slot and gen in the
 event pipeline is dropped and counted as stale. A loss kept with an unrecorded packet is dropped, so the
 packet is recorded as LIVE and the ack then reclaims it. A release of the same slot and gen that has not
-passed the decision stage is dropped, so the ack finds WALK and advances the offsets.
+passed the decision stage is dropped, so the ack finds WALK and advances the offsets. Neither is
+counted in EVENT_STALE.
 
 Requeue port
 ------------
@@ -370,13 +375,16 @@ leaves as exactly one of: a requeue transfer (FRAME_REQUEUED), a drop by dedup (
 
 A walk reads exactly the recorded frame count. If its last read is not the recorded tail,
 TAIL_MISMATCH counts the walk and its frames are still offered.
+A walk that a kill ends is not counted.
 
 Frames of one walked list leave in list order, which is send order. Frames of different lists interleave
 in any order.
 
 A walked list is released (WALK to RECLAIM, no offsets advanced) when its last frame is transferred on
 the requeue port or, if dedup dropped the last frame, when that drop reaches the head of the requeue
-queue behind the list's earlier frames. An ack accepted before then finds WALK and advances the offsets.
+queue behind the list's earlier frames. The release is then decided once a reclaim job is free besides
+the one kept for the ack port, so while seven lists are in reclaim it waits for one of them to retire.
+An ack accepted before the release is decided finds WALK and advances the offsets.
 
 Dedup
 -----
@@ -427,6 +435,8 @@ packet, in list order, after the ack. For a range [off, end):
 * off > A: the range is kept in the side table, merged with any range of the same row that it overlaps or
   touches.
 
+A range of length 0 changes nothing: it is never kept, parked or counted.
+
 The side table holds eight ranges for all rows together. A range that finds no range of its row to merge
 with and no free entry waits in a parking buffer of eight entries. A parked range is tried again when
 the side table has a free entry, when an ACK_ADVANCE moves its row's A to or past its start, and when a
@@ -460,7 +470,8 @@ Registers
 APB (AMBA 3, without pprot and pstrb) on ``pclk``. Addresses are byte addresses of 32-bit words, and
 ``apb_paddr[1:0]`` is ignored. Registers in the APB domain answer with no wait state. Registers in the
 core domain are reached through a request and acknowledge handshake and add wait states
-(``apb_pready`` = 0 for several cycles).
+(``apb_pready`` = 0 for several cycles). An access that ends in error has no wait state, except a core
+access that a core reset cuts off.
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +565,10 @@ core domain are reached through a request and acknowledge handshake and add wait
        its trim_lost row)
    * - 0x040
      - STAB_CMD
-     - WO
+     - RW
      - core
-     - [1:0] op (0 none, 1 read, 2 write, 3 open), [24:16] handle, reads back the last value written
+     - [1:0] op (0 none, 1 read, 2 write, 3 open), [24:16] handle, reads back every bit of the last value
+       written
    * - 0x044
      - STAB_DATA0
      - RW
@@ -579,7 +591,9 @@ core domain are reached through a request and acknowledge handshake and add wait
      - row bits [127:96]
 
 All core-domain registers reset to 0 on a core reset unless the table says otherwise. Counters are 32
-bits wide, wrap, and count one for each event named. They are cleared only by a core reset.
+bits wide, wrap, and count one for each event named. They are cleared only by a core reset. A counter
+counts its event within 3 core cycles, and a read returns the count as it stands at a core cycle between
+the access's setup and its completion.
 
 A walker whose WALKER_ENABLE bit is 0 takes no new list and finishes the one it holds. With every bit 0,
 lost packets wait in the event pipeline and ``loss_ready`` falls once it is full.
@@ -589,8 +603,8 @@ A write to STAB_CMD completes (``apb_pready`` = 1) only when the command is done
 * read: STAB_DATA0 to STAB_DATA3 then hold the row.
 * write: the row is replaced by STAB_DATA0 to STAB_DATA3, except bit 124 (trim_lost), which keeps its
   value. The side table and the parking buffer are not touched.
-* open: the row is cleared (ack_off, fc_value and trim_lost 0), and its side table ranges and any
-  queued, parked or waiting ACK_ADVANCE of that row are dropped.
+* open: the row is cleared to 0, spare bits included (ack_off, fc_value and trim_lost 0), and its side
+  table ranges and any queued, parked or waiting ACK_ADVANCE of that row are dropped.
 * op 0: no command, the write completes at once.
 
 A command that waits in the stream table holds the frame merge, so no LOOKUP issues from the next cycle
@@ -628,7 +642,7 @@ Where requests meet
      - from the cycle after the acceptance edge no frame of the packet leaves, offsets advanced for every
        STREAM frame of the packet, list freed exactly once
    * - Ack and the list's release (last frame transferred, or its drop at the queue head) on or about
-       the same edge
+       the same edge, or while the release waits for a reclaim job
      - order free: if the release has not been decided, the kill drops it and the ack finds WALK (offsets
        advanced). If it has, the ack is stale (EVENT_STALE counts it, no offsets advanced).
    * - Loss or ack for a packet accepted on send but not recorded
@@ -657,8 +671,10 @@ Where requests meet
    * - Two acknowledged ranges for one row that cover a gap in either order
      - same final ack_off, unless a range was forgotten (then that row alone stops at its gap)
 
-Counts that depend on the order of the decision stage (EVENT_STALE, FRAME_KILLED) are exact only when
-every event of a slot is at least 16 cycles from the previous event or requeue transfer of that slot.
+Counts that depend on the order of the decision stage (EVENT_STALE, FRAME_KILLED) are exact when every
+event of a slot comes at least 16 cycles, plus one for each event that the decision stage takes in
+between, after the previous event or requeue transfer of that slot, and no release of the slot waits for
+a reclaim job.
 
 Resets
 ------
@@ -698,7 +714,9 @@ the stream table. Init then clears every row, trim_lost included.
 
 A transfer that starts while the APB side is still leaving reset is held with ``apb_pready`` = 0 and
 completes normally afterwards. After a core reset the first access that needs the core and completes
-without error is the first one started after STATUS bit 0 reads 1.
+without error is the first one started after STATUS bit 0 reads 1. STATUS bit 0 reads 0 in every read
+whose setup phase starts 3 pclk cycles or more after ``rst_n`` falls, until init is done. ``pclk`` may
+stop between APB transfers, and the core does not need it.
 
 Through bus
 -----------
