@@ -109,3 +109,29 @@ bench-probe-mutant-%: tests/cases/probe/%.patch $(BENCH_SOURCES) $(BENCH_PROBE)
 	  $(BENCH_DIR)/probe-$*/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/probe-$*/run.log 2>&1; \
 	  if grep -v '^- ' $(BENCH_DIR)/probe-$*/run.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "$*: the run passed"; exit 1; fi; \
 	  grep -F -m 3 "$$message" $(BENCH_DIR)/probe-$*/run.log || { echo "$*: the run failed without the expected message"; exit 1; }
+
+# WALKER COUNTS
+# The sustained workload at each supported NUM_WALKERS. The bench is written for seven walkers, so a
+# copy of it sets its walker count and passes that count to the block.
+BENCH_WALKERS := 5 6 7 8
+
+.PHONY: bench-walkers
+bench-walkers: $(addprefix bench-walkers-,$(BENCH_WALKERS))
+
+bench-walkers-%: $(BENCH_SOURCES)
+	rm -rf $(BENCH_DIR)/walkers-$*
+	mkdir -p $(BENCH_DIR)/walkers-$*
+	sed -e 's/^\(  localparam int *WALKERS *= \)7;$$/\1$*;/' \
+	  -e 's/^  violane_rfr dut ($$/  violane_rfr #(.NUM_WALKERS(WALKERS)) dut (/' \
+	  tb/violane_rfr_tb.sv > $(BENCH_DIR)/walkers-$*/violane_rfr_tb.sv
+	grep -Eq '^  localparam int +WALKERS += $*;$$' $(BENCH_DIR)/walkers-$*/violane_rfr_tb.sv
+	grep -Fqx '  violane_rfr #(.NUM_WALKERS(WALKERS)) dut (' $(BENCH_DIR)/walkers-$*/violane_rfr_tb.sv
+	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module violane_rfr_tb -Mdir $(BENCH_DIR)/walkers-$*/obj -o bench \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(filter-out tb/violane_rfr_tb.sv,$(BENCH_TB)) \
+	  $(BENCH_DIR)/walkers-$*/violane_rfr_tb.sv > $(BENCH_DIR)/walkers-$*/build.log 2>&1
+	$(BENCH_DIR)/walkers-$*/obj/bench +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/walkers-$*/run.log 2>&1; \
+	  grep -v '^- ' $(BENCH_DIR)/walkers-$*/run.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { grep 'BENCH FAIL' $(BENCH_DIR)/walkers-$*/run.log | head -n 20; exit 1; }
+	printf '%s walkers: ' $*; grep '^FIGURE walks_per_kcycle ' $(BENCH_DIR)/walkers-$*/run.log
