@@ -6,12 +6,23 @@ package rfr_model_pkg;
   // Cycles after which an ack's offset advance or a send's flow-control record is taken as done.
   localparam longint SETTLE_CYCLES = 600;
 
+  typedef enum int {
+    PKT_NONE,
+    PKT_LIVE,
+    PKT_WALK,
+    PKT_GONE
+  } pkt_state_t;
+
+  typedef class rfr_walk;
+
   // SENT PACKET
   class rfr_packet;
-    bit [9:0]  slot;
-    bit [3:0]  gen;
-    desc_t     frames[$];
-    longint    sent_cycle;
+    bit [9:0]    slot;
+    bit [3:0]    gen;
+    desc_t       frames[$];
+    longint      sent_cycle;
+    pkt_state_t  status = PKT_NONE;
+    rfr_walk     walk;
   endclass
 
   // ACKNOWLEDGED RANGE ABOVE A ROW'S OFFSET
@@ -225,17 +236,11 @@ package rfr_model_pkg;
     rfr_packet packet;
     int        next;
     bit        killed;
+    longint    loss_edge;
     longint    last_edge;
     longint    low_ack[$];
     longint    low_fc[$];
   endclass
-
-  typedef enum int {
-    PKT_NONE,
-    PKT_LIVE,
-    PKT_WALK,
-    PKT_GONE
-  } pkt_state_t;
 
   // FRAME CLASSES
   function automatic bit is_stream(desc_t d);
@@ -274,13 +279,17 @@ package rfr_model_pkg;
   endfunction
 
   // REFERENCE MODEL
+  // A packet takes part in events from the edge that accepts its first beat. Events kept with it until
+  // its record are applied here at once, which gives the same outcome as applying them in order later.
   class rfr_model;
+    localparam int USES_KEPT = 4;  // the recorded packet and one for each skid buffer beat
+
     rfr_table    low;             // effects certainly done
     rfr_table    high;            // every effect that may be done
     effect_t     pending[$];
-    rfr_packet   current [NUM_SLOTS];
-    pkt_state_t  state [NUM_SLOTS];
-    rfr_walk     walk_of [NUM_SLOTS];
+    rfr_packet   current [NUM_SLOTS];  // last beat accepted
+    pkt_state_t  state [NUM_SLOTS];    // of current
+    rfr_packet   uses [NUM_SLOTS][$];  // first beat accepted, newest last
     rfr_walk     active[$];
     rfr_packet   history[$];
     longint      cycle;
@@ -314,7 +323,7 @@ package rfr_model_pkg;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         current[s] = null;
         state[s]   = PKT_NONE;
-        walk_of[s] = null;
+        uses[s].delete();
       end
       loss_accepted  = 0;
       ack_accepted   = 0;
@@ -340,12 +349,18 @@ package rfr_model_pkg;
     endfunction
 
     // SEND
+    function void first_beat(rfr_packet packet);
+      packet.status = PKT_LIVE;
+      uses[packet.slot].push_back(packet);
+      if (uses[packet.slot].size() > USES_KEPT) void'(uses[packet.slot].pop_front());
+    endfunction
+
     function void send(rfr_packet packet);
       effect_t e;
       packet.sent_cycle = cycle;
       history.push_back(packet);
       current[packet.slot] = packet;
-      state[packet.slot]   = PKT_LIVE;
+      state[packet.slot]   = packet.status;
       recorded++;
       foreach (packet.frames[i]) begin
         if (is_flow(packet.frames[i])) begin
@@ -360,26 +375,56 @@ package rfr_model_pkg;
       end
     endfunction
 
+    // EVENT TARGET
+    // The newest packet of the slot with this gen, whether recorded or still waiting for its record.
+    // Callers test for null on its own, because Verilator evaluates both sides of a simple &&.
+    function rfr_packet find(bit [9:0] slot, bit [3:0] gen);
+      for (int i = uses[slot].size() - 1; i >= 0; i--) begin
+        if (uses[slot][i].gen == gen) return uses[slot][i];
+      end
+      return null;
+    endfunction
+
+    function rfr_walk walk_for(bit [9:0] slot, bit [3:0] gen);
+      rfr_packet p;
+      p = find(slot, gen);
+      if (p == null) return null;
+      return p.walk;
+    endfunction
+
+    function pkt_state_t status_of(rfr_packet packet);
+      if (packet == null) return PKT_NONE;
+      return packet.status;
+    endfunction
+
+    function void set_status(rfr_packet packet, pkt_state_t status);
+      packet.status = status;
+      if (current[packet.slot] == packet) state[packet.slot] = status;
+    endfunction
+
     // LOSS
     function bit loss(bit [9:0] slot, bit [3:0] gen);
-      rfr_walk w;
+      rfr_packet p;
+      rfr_walk   w;
       loss_accepted++;
-      if (state[slot] != PKT_LIVE || current[slot].gen != gen) begin
+      p = find(slot, gen);
+      if (status_of(p) != PKT_LIVE) begin
         stale_low++;
         stale_high++;
         return 0;
       end
       w = new();
-      w.packet     = current[slot];
+      w.packet     = p;
       w.next       = 0;
       w.killed     = 0;
+      w.loss_edge  = cycle;
       w.last_edge  = cycle;
       foreach (w.packet.frames[i]) begin
         w.low_ack.push_back(low.ack_off[w.packet.frames[i].handle]);
         w.low_fc.push_back(low.fc_value[w.packet.frames[i].handle]);
       end
-      state[slot]   = PKT_WALK;
-      walk_of[slot] = w;
+      p.walk = w;
+      set_status(p, PKT_WALK);
       active.push_back(w);
       walks++;
       return 1;
@@ -512,30 +557,33 @@ package rfr_model_pkg;
     // ACK
     // Every accepted ack kills its slot and gen, stale or not.
     function void ack(bit [9:0] slot, bit [3:0] gen);
-      rfr_walk w;
-      bit      certain;
-      bit      stale;
+      rfr_packet p;
+      rfr_walk   w;
+      bit        certain;
+      bit        stale;
       ack_accepted++;
-      w       = walk_of[slot];
+      p       = find(slot, gen);
+      w       = walk_for(slot, gen);
       certain = 0;
       stale   = 0;
-      if (state[slot] == PKT_LIVE && current[slot].gen == gen) begin
+      if (status_of(p) == PKT_LIVE) begin
         certain = 1;
-      end else if (state[slot] == PKT_WALK && current[slot].gen == gen) begin
+      end else if (status_of(p) == PKT_WALK) begin
         if (unreleased(w)) begin
           certain = 1;
           walks_acked++;
+          // A loss accepted fewer than 16 cycles earlier can still be in the event pipeline, where the
+          // kill drops it and counts it as stale.
+          if (cycle - w.loss_edge < 16) stale_high++;
         end else if (w.next == w.packet.frames.size() && cycle - w.last_edge >= 16) begin
           // Counted as stale, but a busy decision stage can still hold the release, so the offsets may move.
           stale = 1;
-          advance_all(current[slot], 0);
+          advance_all(p, 0);
         end
       end else begin
         stale = 1;
       end
-      if (w != null && w.packet.gen == gen) begin
-        kill(w);
-      end
+      if (w != null) kill(w);
       if (stale) begin
         stale_low++;
         stale_high++;
@@ -548,8 +596,8 @@ package rfr_model_pkg;
         stale_high++;
         reclaimed_high++;
       end
-      advance_all(current[slot], certain);
-      state[slot] = PKT_GONE;
+      advance_all(p, certain);
+      set_status(p, PKT_GONE);
     endfunction
 
     function void kill(rfr_walk w);
@@ -617,6 +665,14 @@ package rfr_model_pkg;
         active.delete(a);
       end
       return "";
+    endfunction
+
+    // Drops the walks of a slot, so that a case the design failed leaves no frame for later cases to
+    // wait for.
+    function void abandon(bit [9:0] slot);
+      for (int a = active.size() - 1; a >= 0; a--) begin
+        if (active[a].packet.slot == slot) active.delete(a);
+      end
     endfunction
 
     function rfr_walk oldest(bit [9:0] slot);

@@ -179,6 +179,7 @@ module violane_rfr_tb;
   longint   loss_edge   [NUM_SLOTS];
   longint   ack_edge    [NUM_SLOTS];
   longint   last_beat_edge [NUM_SLOTS];
+  longint   first_beat_edge [NUM_SLOTS];
 
   localparam int ACT_NONE = 0;
   localparam int ACT_LOSE = 1;
@@ -194,6 +195,7 @@ module violane_rfr_tb;
       loss_edge[s]   = -1;
       ack_edge[s]    = -1;
       last_beat_edge[s] = -1;
+      first_beat_edge[s] = -1;
     end
   end
 
@@ -466,7 +468,11 @@ module violane_rfr_tb;
       snd_fired = 1'b1;
       snd_next = cycle + snd_gap;
       snd_beats_done++;
-      if (b.first) snd_packets_started++;
+      if (b.first) begin
+        snd_packets_started++;
+        model.first_beat(snd_packets[0]);
+        first_beat_edge[b.slot] = cycle;
+      end
       if (snd_first_edge < 0) snd_first_edge = cycle;
       snd_last_edge = cycle;
       if (b.last) begin
@@ -492,9 +498,12 @@ module violane_rfr_tb;
       e = ack_queue.pop_front();
       ack_fired = 1'b1;
       if (cycle - ack_shown > ack_wait_max) ack_wait_max = cycle - ack_shown;
-      w = model.walk_of[e.slot];
       // The assertion works on slots, so it holds only while no older walk of the slot has frames left.
-      if (w != null && w.packet.gen == e.gen && !w.killed && model.oldest(e.slot) == w) killed_slot[e.slot] = 1'b1;
+      // The null test stands alone because Verilator evaluates both sides of a simple &&.
+      w = model.walk_for(e.slot, e.gen);
+      if (w != null) begin
+        if (!w.killed && model.oldest(e.slot) == w) killed_slot[e.slot] = 1'b1;
+      end
       model.ack(e.slot, e.gen);
       ack_edge[e.slot] = cycle;
       if (model.current[e.slot] != null && model.current[e.slot].gen == e.gen) slot_busy[e.slot] = 0;
@@ -1232,9 +1241,13 @@ module violane_rfr_tb;
   // R2, C1: ACK ON EVERY CYCLE OF A WALK
   int     race_offsets [int];
   longint rq_slot_edge [NUM_SLOTS];
+  int     rq_slot_count [NUM_SLOTS];
 
   always @(posedge clk) begin
-    if (rq_valid === 1'b1 && rq_ready === 1'b1 && !$isunknown(rq_data[9:0])) rq_slot_edge[rq_data[9:0]] = cycle;
+    if (rq_valid === 1'b1 && rq_ready === 1'b1 && !$isunknown(rq_data[9:0])) begin
+      rq_slot_edge[rq_data[9:0]] = cycle;
+      rq_slot_count[rq_data[9:0]]++;
+    end
   end
 
   task automatic race(int background, int offset, output longint span);
@@ -2132,6 +2145,243 @@ module violane_rfr_tb;
     drain(3000, "retire order", 40);
   endtask
 
+  // COUNTS OF ONE CASE
+  typedef struct {
+    logic [31:0] stale;
+    logic [31:0] walks;
+    logic [31:0] reclaimed;
+    longint      stale_low;
+    longint      stale_high;
+    longint      walks_model;
+    longint      reclaimed_low;
+    longint      reclaimed_high;
+  } count_mark_t;
+
+  // Taken while no event is in flight, like the reads of expect_counts.
+  task automatic mark_counts(output count_mark_t m);
+    read_reg(REG_EVENT_STALE, m.stale);
+    read_reg(REG_WALK_STARTED, m.walks);
+    read_reg(REG_LIST_RECLAIMED, m.reclaimed);
+    m.stale_low      = model.stale_low;
+    m.stale_high     = model.stale_high;
+    m.walks_model    = model.walks;
+    m.reclaimed_low  = model.reclaimed_low + model.walks - model.walks_acked;
+    m.reclaimed_high = model.reclaimed_high + model.walks - model.walks_acked;
+  endtask
+
+  task automatic expect_moved(logic [11:0] address, logic [31:0] earlier, longint low, longint high, string name);
+    logic [31:0] now;
+    longint      moved;
+    read_reg(address, now);
+    moved = longint'(now - earlier);
+    if ($isunknown(now) || moved < low || moved > high) begin
+      if (low == high) fail($sformatf("%s +%0d, expected +%0d", name, moved, low));
+      else fail($sformatf("%s +%0d, expected +%0d to +%0d", name, moved, low, high));
+    end
+  endtask
+
+  task automatic expect_counts(count_mark_t m, string name);
+    longint reclaimed_low;
+    longint reclaimed_high;
+    reclaimed_low  = model.reclaimed_low + model.walks - model.walks_acked;
+    reclaimed_high = model.reclaimed_high + model.walks - model.walks_acked;
+    expect_moved(REG_EVENT_STALE, m.stale, model.stale_low - m.stale_low, model.stale_high - m.stale_high,
+                 {name, ": EVENT_STALE"});
+    expect_moved(REG_WALK_STARTED, m.walks, model.walks - m.walks_model, model.walks - m.walks_model,
+                 {name, ": WALK_STARTED"});
+    expect_moved(REG_LIST_RECLAIMED, m.reclaimed, reclaimed_low - m.reclaimed_low, reclaimed_high - m.reclaimed_high,
+                 {name, ": LIST_RECLAIMED"});
+  endtask
+
+  task automatic wait_losses(int limit, string name);
+    longint start;
+    start = cycle;
+    while (loss_queue.size() > 0 || loss_valid === 1'b1) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d losses not taken in %0d cycles", name, loss_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Slots and rows of the cases on events that meet an unrecorded packet, kept from every other case
+  localparam int ACK_EARLY_SLOT [4] = '{606, 607, 608, 609};  // first beat 0 to 3 edges after the ack
+  localparam int ACK_EARLY_ROW  [4] = '{106, 107, 108, 109};
+  localparam int LOSS_EARLY_SLOT [2] = '{501, 502};          // lists staged, event pipeline idle
+  localparam int SECOND_EVENT_ROW [3] = '{112, 113, 114};
+
+  // ACK BEFORE THE FIRST BEAT
+  // An ack for a FREE slot that no packet has used, then the first beat of a packet of that slot and
+  // gen, lead edges later. The ack is kept with the packet only when both are on the same edge, and is
+  // stale otherwise, so the loss 60 cycles after the record walks the packet.
+  task automatic ack_before_first_beat(int lead);
+    rfr_packet   p;
+    count_mark_t m;
+    stab_row_t   row;
+    longint      ack_at;
+    bit          kept;
+    int          slot;
+    int          handle;
+    string       name;
+
+    slot   = ACK_EARLY_SLOT[lead];
+    handle = ACK_EARLY_ROW[lead];
+    kept   = (lead == 0);
+    name   = $sformatf("ack_before_first_beat (slot %0d, first beat on the ack's edge + %0d)", slot, lead);
+    if (model.uses[slot].size() != 0 || model.high.ack_off[handle] != 0) begin
+      fail($sformatf("%s: slot %0d or row %0d was used before the case", name, slot, handle));
+      return;
+    end
+    p = make_packet(slot, 0, STYLE_PLAIN);
+    p.frames.push_back(stream_frame(handle, 0, 500, 0));
+    p.frames.push_back(make_frame(STYLE_PLAIN));
+    mark_counts(m);
+    rq_slot_count[slot] = 0;
+
+    // Both drivers act on the falling edge before their due edge, so the spacing is exact while the
+    // ports are ready.
+    ack_at   = cycle + 4;
+    snd_next = ack_at + lead;
+    queue_ack(slot, p.gen, ack_at);
+    queue_packet(p, ACT_NONE, 0);
+    wait_sent(200, name);
+    if (ack_edge[slot] != ack_at || first_beat_edge[slot] != ack_at + lead || last_beat_edge[slot] != ack_at + lead + 1) begin
+      fail($sformatf("%s: ack on edge %0d and beats on %0d and %0d, meant for %0d, %0d and %0d", name,
+                     ack_edge[slot], first_beat_edge[slot], last_beat_edge[slot], ack_at, ack_at + lead,
+                     ack_at + lead + 1));
+    end
+    queue_loss(slot, p.gen, last_beat_edge[slot] + 60);
+    drain(3000, name);
+    settle();
+
+    expect_counts(m, name);
+    stab_read(handle, row);
+    if (row.ack_off !== (kept ? 62'd500 : 62'd0)) begin
+      fail($sformatf("%s: row %0d ack_off %0d, expected %0d", name, handle, row.ack_off, kept ? 500 : 0));
+    end
+    if (rq_slot_count[slot] != (kept ? 0 : 2)) begin
+      fail($sformatf("%s: %0d frames requeued after the loss, expected %0d", name, rq_slot_count[slot], kept ? 0 : 2));
+    end
+    model.abandon(slot);
+  endtask
+
+  // LOSS BEFORE SEND
+  // A loss for a FREE slot that no packet has used is stale, even when it waits in the event pipeline
+  // behind four staged lists until the packet of its slot and gen is recorded.
+  task automatic loss_before_send(bit staged);
+    rfr_packet   p;
+    rfr_packet   lost;
+    count_mark_t m;
+    longint      loss_at;
+    int          slot;
+    string       name;
+
+    slot = LOSS_EARLY_SLOT[staged ? 0 : 1];
+    if (staged) name = $sformatf("loss_before_send (slot %0d, four lists staged)", slot);
+    else name = $sformatf("loss_before_send (slot %0d, event pipeline idle)", slot);
+    if (model.uses[slot].size() != 0) begin
+      fail($sformatf("%s: slot %0d was used before the case", name, slot));
+      return;
+    end
+    mark_counts(m);
+    if (staged) begin
+      expect_write(REG_WALKER_ENABLE, 32'h0, 1'b0, "WALKER_ENABLE");
+      for (int i = 0; i < 4; i++) begin
+        lost = make_packet(take_slot(), 2, STYLE_PLAIN);
+        queue_packet(lost, ACT_LOSE, 0);
+      end
+      wait_sent(2000, name);
+      wait_losses(500, name);
+      wait_cycles(20);
+    end
+    rq_slot_count[slot] = 0;
+
+    p = make_packet(slot, 3, STYLE_PLAIN);
+    loss_at = cycle + 2;
+    queue_loss(slot, p.gen, loss_at);
+    wait_losses(500, name);
+    if (loss_edge[slot] != loss_at) fail($sformatf("%s: the loss waited %0d cycles at the port", name, loss_edge[slot] - loss_at));
+    wait_cycles(30);
+    send_and_wait(p, ACT_NONE, 0);
+    wait_cycles(30);
+    if (staged) expect_write(REG_WALKER_ENABLE, MASK_RESET, 1'b0, "WALKER_ENABLE");
+    drain(3000, name);
+    expect_counts(m, name);
+    if (rq_slot_count[slot] != 0) fail($sformatf("%s: %0d frames requeued with no loss after the send", name, rq_slot_count[slot]));
+
+    // the packet is still LIVE
+    rq_slot_count[slot] = 0;
+    lose_packet(p);
+    drain(3000, name);
+    if (rq_slot_count[slot] != 3) fail($sformatf("%s: its own loss requeued %0d of 3 frames", name, rq_slot_count[slot]));
+    model.abandon(slot);
+  endtask
+
+  // SECOND KEPT EVENT
+  // The packet waits in the skid buffer while the older packet of its slot is LIVE. Of the two events
+  // kept with it, the second is stale by the state table: a loss after an ack, a second ack or a loss
+  // after a loss.
+  task automatic second_kept_event(int kind);
+    rfr_packet   older;
+    rfr_packet   held;
+    rfr_packet   p;
+    count_mark_t m;
+    stab_row_t   row;
+    longint      start;
+    int          slot;
+    int          handle;
+    string       name;
+
+    slot   = take_slot();
+    handle = SECOND_EVENT_ROW[kind];
+    case (kind)
+      0:       name = "second_kept_event (ack then loss)";
+      1:       name = "second_kept_event (ack then ack)";
+      default: name = "second_kept_event (loss then loss)";
+    endcase
+    older = make_packet(slot, 2, STYLE_PLAIN);
+    send_and_wait(older, ACT_NONE, 0);
+    wait_cycles(20);
+    mark_counts(m);
+    rq_slot_count[slot] = 0;
+
+    held = stream_packet(slot, handle, 2, 100);
+    queue_packet(held, ACT_NONE, 0);
+    start = cycle;
+    while (model.find(10'(slot), held.gen) != held) begin
+      @(negedge clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: first beat not taken", name));
+        return;
+      end
+    end
+    start = first_beat_edge[slot];
+    if (kind == 2) queue_loss(slot, held.gen, start + 5);
+    else queue_ack(slot, held.gen, start + 5);
+    if (kind == 1) queue_ack(slot, held.gen, start + 30);
+    else queue_loss(slot, held.gen, start + 30);
+    queue_ack(slot, older.gen, start + 80);
+    while (cycle < start + 60) @(negedge clk);
+    if (snd_ready === 1'b1) fail($sformatf("%s: send port ready while the slot held its older packet", name));
+    wait_sent(2000, name);
+    drain(3000, name);
+    settle();
+
+    expect_counts(m, name);
+    stab_read(handle, row);
+    if (row.ack_off !== (kind == 2 ? 62'd0 : 62'd200)) begin
+      fail($sformatf("%s: row %0d ack_off %0d, expected %0d", name, handle, row.ack_off, kind == 2 ? 0 : 200));
+    end
+    if (rq_slot_count[slot] != (kind == 2 ? 2 : 0)) begin
+      fail($sformatf("%s: %0d frames requeued, expected %0d", name, rq_slot_count[slot], kind == 2 ? 2 : 0));
+    end
+    model.abandon(slot);
+    p = make_packet(slot, 3, STYLE_PLAIN);
+    send_and_wait(p, ACT_LOSE, 0);
+    drain(3000, name);
+  endtask
+
   task automatic test_slots();
     rfr_packet   first;
     rfr_packet   second;
@@ -2143,6 +2393,12 @@ module violane_rfr_tb;
     logic [31:0] walks_before;
     logic [31:0] stale_before;
     logic [31:0] reclaimed_before;
+    longint      stale_low;
+    longint      stale_high;
+    string       kept_kinds [4] = '{"kept ack", "kept loss", "kept ack then loss", "kept loss then ack"};
+
+    foreach (ACK_EARLY_SLOT[i]) slot_kept[ACK_EARLY_SLOT[i]] = 1;
+    foreach (LOSS_EARLY_SLOT[i]) slot_kept[LOSS_EARLY_SLOT[i]] = 1;
 
     // ack of a packet whose last beat is still in the skid buffer
     for (int i = 0; i < 20; i++) begin
@@ -2154,6 +2410,9 @@ module violane_rfr_tb;
 
     // kept ack, kept loss, and both in either order, for a packet held behind its slot's walk
     for (int kind = 0; kind < 4; kind++) begin
+      read_reg(REG_EVENT_STALE, stale_before);
+      stale_low  = model.stale_low;
+      stale_high = model.stale_high;
       slot  = take_slot();
       first = make_packet(slot, 6, STYLE_PLAIN);
       send_and_wait(first, ACT_NONE, 0);
@@ -2181,6 +2440,8 @@ module violane_rfr_tb;
       third = make_packet(slot, 3, STYLE_PLAIN);
       send_and_wait(third, ACT_LOSE, 0);
       drain(3000, "slot after kept events");
+      expect_moved(REG_EVENT_STALE, stale_before, model.stale_low - stale_low, model.stale_high - stale_high,
+                   $sformatf("%s for a packet held behind a walk: EVENT_STALE", kept_kinds[kind]));
     end
 
     // KEPT LOSS THEN ACK
@@ -2299,6 +2560,16 @@ module violane_rfr_tb;
                        phase, second_retire - first_retire));
       end
     end
+
+    // EVENTS AROUND A PACKET'S FIRST BEAT
+    rq_mode = RQ_ALWAYS;
+    $display("case ack_before_first_beat");
+    for (int lead = 0; lead < 4; lead++) ack_before_first_beat(lead);
+    $display("case loss_before_send");
+    loss_before_send(1);
+    loss_before_send(0);
+    $display("case second_kept_event");
+    for (int kind = 0; kind < 3; kind++) second_kept_event(kind);
     pool_whole("pool whole after slot reuse");
   endtask
 
