@@ -742,8 +742,14 @@ Rates
 
    * - Item
      - Rate
-   * - Walk, sustained workload, seven walkers
+   * - Walk, sustained workload, five walkers
+     - 794 descriptors per 1000 cycles
+   * - Walk, sustained workload, six walkers
+     - 955 descriptors per 1000 cycles
+   * - Walk, sustained workload, seven walkers (default)
      - 1000 descriptors per 1000 cycles (``FIGURE walks_per_kcycle``)
+   * - Walk, sustained workload, eight walkers
+     - 1000 descriptors per 1000 cycles
    * - Decision stage (all event kinds together)
      - one event a cycle
    * - Send, packets of up to 8 frames
@@ -758,4 +764,8 @@ loss port in every cycle, with one send beat every 4 cycles, an ack of another p
 and ``rq_ready`` at 1. When the loss port runs dry the walkers soon run out of lists, so a workload
 whose losses come only from packets sent in the same window also measures its own supply. Every lost
 packet costs two decision stage events (loss, release), so a run made only of one-frame packets walks at
-about 500 descriptors per 1000 cycles.
+498 descriptors per 1000 cycles (``FIGURE walks_per_kcycle_one_frame``).
+
+Each walker reads one descriptor every six cycles. Five or six walkers stay under their 833 or 1000
+per 1000 cycles, because bank conflicts and list changes take the rest. The figures for five, six and
+eight walkers come from the workload test with that walker count (``make bench-walkers``).
