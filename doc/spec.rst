@@ -6,7 +6,7 @@ records every sent packet as a linked list of 128-bit frame descriptors. On a lo
 list through a crossbar, dedup trims each frame against the acknowledged state of its stream, and the
 survivors go to the transmit scheduler. On an ack, reclaim advances the acknowledged offsets and returns
 the descriptors to the free lists. The block is one flat level, ``violane_rfr``, on ASAP7 at 1 GHz
-(1000 ps), with about 50,000 cells and 22 SRAM macros. The behaviour at the ports and registers is in
+(1000 ps), with 76,039 cells and 22 SRAM macros. The behaviour at the ports and registers is in
 the Violane-RFR interface note, and the requirements are in "Violane-RFR requirements".
 
 Figures marked (est.) rest on the macros' typical-only timing view or on the cell area before trial
@@ -339,23 +339,28 @@ sign-off's slack check. That layout is release 2.1 (run r18: SIGNOFF PASS, start
 plan (register copies beyond those kept for timing, the wide read multiplexers' structure under
 one-hot or registered selects) need RTL changes with a design review and were not tried.
 
-Placement:
+Placement, as the floorplan script builds it in the derivative's core of 265.356 x 204.12 um:
 
-* Four bank pairs run along the north edge and four along the south. In each pair the left macro is
-  mirrored, so both pin edges face a channel of 10 um that holds the bank's registers, arbiter and hold
-  buffers. A pair is 2 x 16.72 + 10 = 43.4 um wide. Four pairs with 2 um between them take 179.6 um, which
-  leaves a column of about 44 um on the west and on the east.
-* A strip of about 4 um inside the north and the south edge holds the through-bus stations. The central
-  band between the bank rows is then 205.7 - 2 x 42 - 2 x 4 - 2 x 2 = 109.7 um tall.
-* The crossbar stations and the walkers sit at the middle of the central band. On the placed trial
-  netlist the outer bank channels are 153 um Manhattan from there and the inner ones 105 um.
+* Four bank pairs lie flush with the north edge of the core and four with the south edge. In each pair
+  the left macro is mirrored, so both pin edges face a channel of 10 um that holds the bank's
+  registers, arbiter and hold buffers. A pair is 2 x 16.72 + 10 = 43.4 um wide, and the pair pitch
+  adds both 1 um halos to the 2 um gap, 47.4 um. The four pairs span 185.8 um in the middle of the
+  core, which leaves a column of about 38.8 um on the west and on the east, halo aside.
+* The through-bus stations are fenced at the north and south ends of the west and east columns, each
+  lane in the column under its own pins. Each fence is 6.2 um tall. The central band between the bank
+  rows is 204.12 - 2 x 42.0 = 120.1 um tall, 118 um inside the halos.
+* The crossbar stations and the walkers are fenced at the middle of the central band, 52.1 x 51.8 um at
+  45% density. The outer bank channels are 152 um Manhattan from its centre and the inner ones 105 um.
 * The packet map (2 x 2 macros, 84 um tall) and ``rfr_events`` sit at the west end of the band, near the
   loss and ack pins. The stream table (two 84 um macros side by side), dedup, merge and the requeue queue
   sit at the east end, near the requeue pins.
-* Send and requeue port registers sit in the east column and the APB and event port registers in the west
-  column, under the through-bus corridors, which use only M5 and M7 there.
+* During global placement the send skid buffer's clock gates are held in the east column below the
+  north station, the requeue port's gate and output registers south of the stream table by the
+  ``rq_data`` pins, and the send pending table at the east edge of the crossbar fence, midway up to the
+  north bank row. They are released before legalization.
 
-Pins are spread along each edge with 2.5 um kept clear at each corner:
+Pins are spread evenly along each edge with 2 um kept clear at each corner, on M4 on the west and east
+edges and on M5 on the north and south edges. The die is 267.516 x 206.28 um:
 
 .. list-table::
    :header-rows: 1
@@ -368,26 +373,26 @@ Pins are spread along each edge with 2.5 um kept clear at each corner:
    * - West
      - 187
      - clocks and resets 4, loss 34, ack 34, APB 81, test 34
-     - (186.2 - 5) / 187 = 0.97 um
+     - (206.28 - 4) / 186 = 1.088 um
    * - East
      - 276
      - send 146, requeue 130
-     - (186.2 - 5) / 276 = 0.66 um
+     - (206.28 - 4) / 275 = 0.736 um
    * - North
      - 577
      - ``dma_n_valid``, ``dma_n_be``, ``dma_n_data``
-     - (242.1 - 5) / 577 = 0.41 um
+     - (267.516 - 4) / 576 = 0.457 um
    * - South
      - 577
      - ``dma_s_valid``, ``dma_s_be``, ``dma_s_data``
-     - 0.41 um
+     - 0.457 um
 
 The through bus keeps one pin order on both edges, each byte of data beside its enable, so every bit
-leaves the south edge at the x where it entered the north edge. From the north station the bits of the
-west half turn to the west corridor and those of the east half to the east corridor, run south on M5 and
-M7, and turn back to their own x at the south station. This keeps the 577 wires out of the centre, where
-1,024 bank read wires converge. The longest station-to-station wire is about 105 + 178 + 105 = 390 um
-(est.), inside one 924 ps segment with repeaters.
+leaves the south edge at the x where it entered the north edge. The lanes west of ``dma_n_valid`` go to
+the stations in the west column and the rest to those in the east column, so the 577 wires between the
+stations run down the columns, clear of the centre where 1,024 bank read wires converge. A pin is at
+most about 95 um from its station, and the two stations of a column are about 198 um apart, inside one
+924 ps segment with repeaters.
 
 Port budgets
 ------------
@@ -414,7 +419,7 @@ registers, and leaves (1000 - 30 - budget) / 1.05 of underated delay inside the 
    * - through bus
      - 500 ps
      - 448 ps
-     - stations in the north and south strips
+     - stations at the ends of the west and east columns
    * - APB
      - 4 ns of 10 ns
      - about 5.7 ns
@@ -484,7 +489,7 @@ in place of the hold multiplexer on each bit. The gate is the cell of the RTL's 
 (``ICGx1_ASAP7_75t_R``). No set that is already behind a gate of the RTL gets one, so no branch has two
 gates in series. The test pin of each inferred gate comes tied low from synthesis and is joined to
 ``scan_en`` in the floorplan stage, beside the RTL's own gates, so that shift clocks every flop. The
-frozen netlist has 951 inferred gates for 7,173 bits. Sets of under eight bits (2,406 bits) keep their
+netlist has 951 inferred gates for 7,173 bits. Sets of under eight bits (2,406 bits) keep their
 multiplexers. In release 2.1 the 1,178 such groups hold 3.0 mW of flops, so a gate for each would save
 little and add an enable path to time at every gate. No
 register changes what it holds in any cycle: the equivalence check proves the placed netlist against
@@ -540,12 +545,13 @@ Expected and measured power by part, in mW (run r20):
 Outline
 ~~~~~~~
 
-The netlist is frozen at commit 32b1583: 77,015 cells from synthesis with 21,699 registers and 951
-inferred clock gates, 12,698 um2 of standard cells at floorplan without taps and 13,026 um2 with them.
-After the freeze a change of RTL or synthesis settings needs a reason from a report, a review or a
-failing test. The outline follows the frozen netlist by release 1.0's rule: standard cells without taps, flops counted
-as scan flops, and the macros at 52% and 1.3:1, the height rounded up to a pair of rows and the width to
-the site.
+The outline was fixed from the netlist frozen at commit 32b1583 (77,015 cells from synthesis with
+21,699 registers, 12,698 um2 of standard cells at floorplan without taps and 13,026 um2 with them), by
+release 1.0's rule: standard cells without taps, flops counted as scan flops, and the macros at 52% and
+1.3:1, the height rounded up to a pair of rows and the width to the site. After the freeze a change of
+RTL or synthesis settings needs a reason from a report, a review or a failing test, and the netlist is
+placed in the same outline. The current netlist has 76,039 cells with 21,731 registers and 951
+inferred clock gates, and starts at 51.9% in the outline (52.5% with taps).
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +574,7 @@ the site.
      - 1.08 um of margin, 3.6% under release 2.1's 57,227 um2
    * - Starting utilization
      - 52.0%, 52.6% with taps
-     - 13,026 um2 of cells with taps
+     - 13,026 um2 of cells with taps (current netlist 51.9%, 52.5%)
 
 Macros, channels, halos, the through-bus regions, the grid, its feed points and the clock plan follow
 the outline through the scripts' queries, and the send pending table is held at the east edge of the
