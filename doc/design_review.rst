@@ -365,9 +365,9 @@ Low-power derivative at 1 GHz
 The derivative ``violane_rfr_lp`` is planned as release 2.1's function at 1.000 ns with the
 standard-cell power cut by about a fifth, in an outline of its own fitted at 52% from its frozen
 netlist. The plan was reviewed against the requirements before the work began, and the five faults
-below were fixed in it. The work needed no RTL change: synthesis infers the clock gates, and the
-equivalence check proves them as enables (runs r19 and r20). The team's own review of RTL changes
-therefore has no rows.
+below were fixed in it. The power work needed no RTL change: synthesis infers the clock gates, and the
+equivalence check proves them as enables (runs r19 and r20). The one RTL change after the freeze, the
+event repair below, has its own table.
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +406,7 @@ therefore has no rows.
        reaches the banks.
      - serious
      - The gate opens only while that entry is free.
-     - not exercised: the derivative changes no RTL, and the send skid keeps release 2.1's gates
-       and their enables
+     - not exercised: the send skid keeps release 2.1's gates and their enables
    * - J5
      - An activity table over the sustained window (1,200 of about 13,250 cycles) disagrees with an
        aim on the whole workload run about fourfold on the send-side sets (250 against 982 beats per
@@ -415,3 +414,44 @@ therefore has no rows.
      - moderate
      - Every power figure and the activity table come from the same whole run at the typical corner.
      - run r19: the table of release 2.1 adds up to 132.09 mW, sign-off's figure of run r18
+
+Event repair
+------------
+
+Directed cases found two faults in how the decision stage keeps a loss or ack with a packet that the
+send port has accepted but not yet recorded. Both were present from release 1.0. Each case fails on
+the frozen RTL and passes on the repaired one (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - An ack is decided two edges after its acceptance, so a packet whose first beat came one or two
+       edges after the ack kept it: the packet went from FREE to RECLAIM, its row acknowledged data
+       that the peer never acknowledged, and its loss requeued nothing.
+     - serious
+     - Every event carries a bit for each pending entry, set on acceptance and cleared when a packet
+       starts in that entry later. Only entries whose bit is set can keep the event, and the record
+       claims use the same bits.
+     - ``slots`` (``ack_before_first_beat``, first beat 0 to 3 edges after the ack)
+   * - K2
+     - A loss waiting for a free staged list is passed by records, so it was decided after a packet
+       of its slot and gen that started later was recorded, and walked that packet.
+     - serious
+     - A record waits while a loss accepted before its packet started is queued, and that loss then
+       finds the slot FREE with no packet that may keep it.
+     - ``slots`` (``loss_before_send``, with the staged lists full and with the pipeline idle)
+   * - K3
+     - A second kept event (a loss after a kept ack or loss, or an ack after a kept ack) was neither
+       applied nor counted in EVENT_STALE.
+     - moderate
+     - A pending packet keeps a loss only while it holds no kept event, and an ack only while it holds
+       no kept ack. Any other match is stale and counted.
+     - ``slots`` (``second_kept_event``: ack then loss, two acks, two losses), reference model's
+       EVENT_STALE count
