@@ -92,15 +92,14 @@ max = 125.0
 
 # MUTANTS
 # Three drawn mutants survive within the bars. The configuration has no key for a single
-# mutant, so their reasons stand here. The proofs of 31 and 108 keep the numbers that the
+# mutant, so their reasons stand here. The proofs of 32 and 108 keep the numbers that the
 # draw gave them on the 900 MHz sources (29 and 107).
-# - survivor 30, rtl/rfr_reclaim.sv:130, bit 0 of the search offset inverted in the reclaim
+# - survivor 31, rtl/rfr_reclaim.sv:130, bit 0 of the search offset inverted in the reclaim
 #   request choice's condition only: a request can then go to the neighbour of the job that
 #   asked. It is a real fault, which the bench caught at 900 MHz and lets through at 1 GHz, where
-#   its stimulus reaches the core in other cycles, and the bench is locked. The probe's reclaim
-#   request check catches it in the workload run (make bench-probe-mutants, with the patch in
-#   tests/cases/probe).
-# - survivor 31, rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: proved equivalent by
+#   its stimulus reaches the core in other cycles. The probe's reclaim request check catches it
+#   in the workload run (make bench-probe-mutants, with the patch in tests/cases/probe).
+# - survivor 32, rtl/rfr_walker.sv:89, '!return_retry' stuck at 1 in entry_load: proved equivalent by
 #   k-induction (make proof-mutant29, model/walker_mutant29.sv). The original and the mutant run
 #   side by side from one reset with equal power-up contents, and every output is equal in every
 #   cycle. The proof assumes of the crossbar only that a grant comes with request_valid, that a
