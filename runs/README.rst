@@ -5,8 +5,8 @@ Each row is one run of the flow or of the sign-off that decided something.
 Timing figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
 and at the fast corner (FF) for hold, in ps, from the flow's own reports
 unless the row says sign-off.
-``signoff.csv`` holds the main figures of the release 2.1 run (r18), written by ``signoff run`` with
-``--record``; it has no row of the low-power derivative yet. Those of runs r08 (release 1.0) and r10 (release 1.1) stand in it at commit ba6a63e, and
+``signoff.csv`` holds the main figures of the release 2.1 run (r18) and of the low-power derivative's
+run (r24), each written by ``signoff run`` with ``--record``. Those of runs r08 (release 1.0) and r10 (release 1.1) stand in it at commit ba6a63e, and
 those of release 2.0 (r13) at commit 9dfa2c4. Area is the standard-cell area in um2 without
 fill, taps and macros (15,449 um2 of macros come on top).
 
@@ -244,3 +244,37 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,519
      - r21_lp_freeze.rst
+   * - r22
+     - ecabae3
+     - event repair after the freeze: directed cases fail on the frozen RTL and pass on the repaired
+       one; synthesis, layout in the frozen outline and sign-off's power, IR, slack, equivalence,
+       electrical, rtl and function checks, all passing
+     - +3.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 15,359
+     - r22_event_repair.rst
+   * - r23
+     - 9043407
+     - workload test with five to eight walkers (``make bench-walkers``): 794, 955, 1000 and 1000
+       descriptors per kcycle
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_walker_counts.rst
+   * - r24
+     - 9043407
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of the derivative with the event repair:
+       SIGNOFF PASS, 29 passed, every own check passing, 39 figures recorded
+     - +3.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 15,359
+     - r24_lp_signoff.rst
