@@ -13,19 +13,16 @@ are generated from the database, so they follow a later run by the one command i
 Figures that rest on the typical-only view of the SRAM macros are marked as estimates.
 
 Releases 2.0 and 2.1 run ``clk`` at 1 GHz where releases 1.0 and 1.1 ran it at 900 MHz. Release 2.1
-is release 2.0's function in a smaller netlist, laid out again. For slice assembly nothing else
-changes: the outline, the macros and their orientation, every pin with its layer, edge and place, the
-power grid and its feed points, and the port budgets are those of release 1.0. ``make check-pins``
-compares the pins of the routed layout with the committed 1.0 pin table, and section Moved pins lists
-any pin that was allowed to move. The hand-off views are those of 2.1, and the top must take them in
-place of 2.0's: the tables below give 2.1's insertion, bank latency and through-bus timing.
+is release 2.0's function in a smaller netlist, laid out again, and for slice assembly its outline,
+macros, pins, power grid and port budgets are those of release 1.0.
 
-The low-power derivative ``violane_rfr_lp``, which main now builds, keeps release 2.1's ports, port
+The low-power derivative ``violane_rfr_lp``, which main builds, keeps release 2.1's ports, port
 budgets, macros and their orientation, and the pins' edges, layers and order, but has an outline of
 its own: the die is 267.516 x 206.28 um (55,183 um2) where 2.1's is 272.43 x 210.06 um, so every pin
 position, the grid's feed points and the macro positions move with it. ``make check-pins`` compares
 its pins with the pin table generated from its frozen floorplan and their order with release 1.0's
-table. It is not signed off yet, and the tables below stay those of release 2.1 until it is.
+table. The derivative is signed off (run r24), the tables below are its own, and the top must take
+its hand-off views in place of 2.1's.
 
 Pin order
 ---------
@@ -102,7 +99,7 @@ of 16 um. Integration must provide that bump or grid pitch, or a denser one, on 
 below is the slice's share from those points, and the DPU grid's own drop comes on top.
 
 Sign-off adds the specification's power for each macro (1.0, 1.5 and 2.5 mW) to the power that the
-macro's own Liberty view gives on the workload, so the macros count about 89 mW where the
+macro's own Liberty view gives on the workload, so the macros count about 95 mW where the
 specification's figures sum to 33 mW. The drop below is therefore judged at more current than those
 figures alone would give.
 
