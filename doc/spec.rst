@@ -275,10 +275,10 @@ Floorplan
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that the README names. The outline is fixed from that netlist's 13,988
-um2 of standard cells and 15,449 um2 of macros at 52.4% and 1.3:1: the core is 270.27 x 207.90 um, and
-with 1.08 um of margin the die is 272.43 x 210.06 um, 57,227 um2. After freeze an RTL change needs a
-reason from a report, a review or a failing test.
+Releases 1.0 to 2.1 share the outline fixed from release 1.0's frozen netlist, 13,988 um2 of standard
+cells and 15,449 um2 of macros at 52.4% and 1.3:1: the core is 270.27 x 207.90 um, and with 1.08 um
+of margin the die is 272.43 x 210.06 um, 57,227 um2. The derivative has an outline of its own (section
+Outline below). After a freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Sizing
 ~~~~~~
