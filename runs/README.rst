@@ -278,3 +278,14 @@ fill, taps and macros (15,449 um2 of macros come on top).
      - 0
      - 15,359
      - r24_lp_signoff.rst
+   * - r25
+     - a400bed
+     - clean-checkout ``make signoff`` with the derivative's recorded figures: SIGNOFF PASS, 30
+       passed, record 41 of 41, every own check passing
+     - +3.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 15,359
+     - r24_lp_signoff.rst

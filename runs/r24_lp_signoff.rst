@@ -37,6 +37,15 @@ The own checks, as they printed:
 CI (``.ci/run`` with an empty HOME) on a clean clone of the same commit, beside the sign-off run: 10
 passed, 0 failed, 12 minutes.
 
+Record check (run r25)
+----------------------
+
+Run r25 is ``make signoff`` on a clean checkout of commit a400bed, which adds the 39 rows of
+``runs/signoff.csv`` to commit 9043407, so that the record check compares the rebuilt layout with
+them: ``SIGNOFF PASS violane_rfr_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels``,
+with ``record 41 of 41 items passed``, in 58 minutes. The final DEF is byte for byte run r24's, and
+every own check passes again with the same figures.
+
 Figures against the frozen netlist
 ----------------------------------
 
